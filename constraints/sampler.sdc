@@ -165,9 +165,12 @@ if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
-# Bits 0 to 42 shift on clk (lanes and the top's core chains), bit 43 on hclk
-set test_budget(func)  4.8
-set test_budget(flow)  4.8
+# Bits 0 to 42 shift on clk (lanes and the top's core chains), bit 43 on hclk.
+# The tester uses the chain ports only in shift mode, so the functional mode
+# and the flow give the whole period to the run from the north lanes' chains
+# to the south edge.
+set test_budget(func)  0.0
+set test_budget(flow)  0.0
 set test_budget(shift) 20.0
 
 set core_scan_in  {}

@@ -440,8 +440,10 @@ Two rules size the die, and the larger decides. The width rule gives the
 keep-out 0.2 W and the corridor (90 um), both lane columns, their channel
 and the margin the rest, so W = (2 x lane width + 30 + 90 + margin) / 0.8.
 The height rule stacks the margins, the north strip (200 um), both lane
-rows, their channel and a south strip of three rows of 512x64 macros
-(784.48 x 191.34 um) with two logic bands, and W = 1.6 H. At the plan's lane
+rows, their channel and a south strip, and W = 1.6 H. The south strip holds
+two rows of 512x64 macros (784.48 x 191.34 um) that face each other across
+a logic band of 130 um, and a band of 185 um between the upper row and the
+south lanes' ports. At the plan's lane
 of 1,610 x 815 um the width rule decides and gives 4,200 x 2,625 um. At the
 implemented lane of 1,613.76 x 1,156.68 um the height rule decides, so the
 die is 5,256 x 3,285 um and the keep-out 1,051.2 x 985.5 um. The corridor
@@ -472,10 +474,13 @@ Corridor         Between the keep-out and the south lanes, for the buses from
                  the west column to the south strip: planned 90 um, about 930 um
                  on the implemented die, where it also holds the west column's
                  logic.
-South strip      East of the keep-out: the nine 512x64 macros with the motion
-                 estimator, link registers for the south lanes, the register
-                 slave at the south edge and the collector at the east end next
-                 to the pixel pins.
+South strip      East of the corridor: the vector store's four 512x64 macros
+                 along the south edge facing north and the reference band's
+                 five facing south, with the motion estimator in the band
+                 between them. The band above the reference band carries the
+                 south lanes' ports and their link registers. The register
+                 slave and the south pins lie east of the vector store, and the
+                 collector at the east end next to the pixel pins.
 PLL keep-out     Southwest corner, 1,051.2 x 985.5 um: placement blockage and routing
                  blockage on Metal1 to TopMetal1. Only TopMetal2 power straps
                  cross it.
@@ -488,8 +493,11 @@ The lanes route signals on Metal1 to Metal5. Their grid is Metal5
 (horizontal, crossing the macros' Metal4 supply pins) and TopMetal1
 (vertical, the lane's power pins). The top routes signals on Metal2 to
 TopMetal1, and its grid is TopMetal1 and TopMetal2, with TopMetal2 for power
-only. Because TopMetal1 is vertical, the top can cross a lane north to south
-but cannot run a horizontal bus over it. The 512x64 macros of the top get
+only. Because TopMetal1 is vertical, the top could cross a lane north to
+south but cannot run a horizontal bus over it. The lane's abstract obstructs
+TopMetal1 over the whole lane, since the top's core straps on that layer
+would otherwise run over the lane's own, so the implemented top crosses the
+lane cluster only in the channel between the lanes. The 512x64 macros of the top get
 Metal5 stripes over their Metal4 supply pins. The static IR drop of 3% per
 rail is shared out as 1.5% in the lane and 1.5% in the top, since their
 drops add.
@@ -518,9 +526,9 @@ functional mode, as listed below. Every input is driven by an
 ``sg13g2_buf_2`` and every output drives 20 fF. Each port goes straight
 into or out of a register.
 
-========================================  ======  ==============
+========================================  ======  ===============================
 Ports                                     Edge    Budget
-========================================  ======  ==============
+========================================  ======  ===============================
 Tile and reference inputs                 north   4.8 ns input
 ``tile_tready``, ``ref_tready``           north   4.8 ns output
 Luma and address inputs                   west    3.9 ns input
@@ -528,7 +536,8 @@ Luma and address inputs                   west    3.9 ns input
 Pixel outputs                             east    4.3 ns output
 ``pix_ready``                             east    4.3 ns input
 AHB-Lite                                  south   5.0 ns each way
-========================================  ======  ==============
+``scan_in``, ``scan_out``                 south   20 ns each way, shift mode only
+========================================  ======  ===============================
 
 8.3 Lane port budgets
 ---------------------

@@ -41,17 +41,13 @@ sdc  = ["constraints/sampler.sdc"]
 name = "shift"
 sdc  = ["constraints/sampler.sdc"]
 
-# The scan pins take half of the period in both modes, since the tester
-# drives and samples them like any other pin.
+# The test controls are held by case analysis in func mode and take half of
+# the period there. The chain ports are used only in shift mode, where every
+# port takes half of the 40 ns period.
 [[timing.port]]
-name      = ["scan_in", "scan_en", "test_mode"]
+name      = ["scan_en", "test_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 4.8]
-
-[[timing.port]]
-name      = ["scan_out"]
-modes     = ["func"]
-output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name      = ["*"]

@@ -65,9 +65,9 @@ set margin       $core_margin
 set width_rule [expr {(2 * $lane_width + $channel + $corridor + $margin) / (1.0 - $keepout_x)}]
 
 # The height must hold the north strip, both lane rows and a south strip of
-# three macro rows with two logic bands. At the planned sizes the width rule
-# decides, and the south strip is 2,625 - 35 - 200 - 1,660 = 730 um high.
-set south_minimum [expr {3 * $sram_height + 2 * $band_minimum + $sram_back_gap + $row_halo}]
+# two macro rows that face each other across one logic band, with a second
+# band between the upper row and the south lanes' ports.
+set south_minimum [expr {2 * $sram_height + $sram_band + $port_band + $row_halo}]
 set height_rule [expr {2 * $margin + $north_strip + 2 * $lane_height + $channel + $south_minimum}]
 
 # Round the width to 8 um so that the height lands on 5 um.
@@ -149,18 +149,15 @@ odb::dbBlockage_create $block \
 # Reference band and vector store macros
 # ============================================================================
 
-# Three rows of three east of the keep-out, starting below the corridor. The
-# bottom row faces up and the middle row down into the first logic band. The
-# top row sits back to back with the middle one and faces the south lanes'
-# ports across the second band. The vector store takes the west slots, next
-# to the corridor that leads to the dispatcher.
-set band       [expr {($south_y - $core_low - 3 * $sram_height - $sram_back_gap) / 2.0}]
-set row_y      [list $core_low \
-                     [expr {$core_low + $sram_height + $band}] \
-                     [expr {$core_low + 2 * $sram_height + $band + $sram_back_gap}]]
-set row_orient {MX R0 MX}
-puts "south strip bands [format %.1f $band] um"
-
+# Two rows east of the corridor. The vector store's four macros lie along
+# the south edge facing up, and the reference band's five face down across
+# the first logic band. The upper row turns its back to the second band, so
+# that band carries only the south lanes' ports. Three rows of three had put
+# three macros' pins and both lanes' ports into one 63 um band, which
+# overflowed global routing.
+set row_y      [list $core_low [expr {$core_low + $sram_height + $sram_band}]]
+set row_orient {MX R0}
+set column_x   [expr {$keepout_right + $corridor}]
 set vector_store {}
 set reference_band {}
 foreach inst [$block getInsts] {
@@ -171,17 +168,20 @@ foreach inst [$block getInsts] {
     lappend reference_band [$inst getName]
   }
 }
-
-set slot 0
-foreach name [concat [lsort -dictionary $vector_store] [lsort -dictionary $reference_band]] {
-  set column [expr {$slot / 3}]
-  set row    [expr {$slot % 3}]
-  set x [snap [expr {$west_x + $column * ($sram_width + $sram_gap)}] 0.48]
-  set y [snap [lindex $row_y $row] 0.42]
-  place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orient $row]
-  [$block findInst $name] setPlacementStatus FIRM
-  incr slot
+foreach row {0 1} names [list [lsort -dictionary $vector_store] [lsort -dictionary $reference_band]] {
+  set column 0
+  foreach name $names {
+    set x [snap [expr {$column_x + $column * ($sram_width + $sram_gap)}] 0.48]
+    set y [snap [lindex $row_y $row] 0.42]
+    if {$x + $sram_width > $core_right} {
+      error "floorplan: $name ends at [expr {$x + $sram_width}] um, east of the core"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation [lindex $row_orient $row]
+    [$block findInst $name] setPlacementStatus FIRM
+    incr column
+  }
 }
+puts "south strip bands [format %.1f $sram_band] and [format %.1f [expr {$south_y - [lindex $row_y 1] - $sram_height}]] um"
 
 # Rows end at every macro, and pieces too short to meet a TopMetal1 strap go
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo \

@@ -12,6 +12,7 @@ read_corners $top_macros
 read_liberty -corner slow $::env(LANE_LIB_SLOW)
 read_liberty -corner fast $::env(LANE_LIB_FAST)
 open_stage 4_1_cts $top_sdc
+source flow/kit/layer_rc.tcl
 routing_layers top
 
 set reports $::env(FLOW_DIR)/reports

@@ -32,6 +32,16 @@ set_io_pin_constraint -pin_names [port_names {luma_* addr_*}] \
 set_io_pin_constraint -pin_names [port_names {pix_*}] \
   -region right:$pin_edge_offset-$keepout_top
 
-# Bus, resets and test south, east of the keep-out
+# Bus, resets and test south, east of the vector store's row, which lies
+# along the south edge
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+set south_free [expr {$keepout_right + $pin_edge_offset}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] / double($dbu) < $core_margin + 1.0} {
+    set south_free [expr {max($south_free, [$box xMax] / double($dbu) + $pin_edge_offset)}]
+  }
+}
 set_io_pin_constraint -pin_names [port_names {h* rst_n scan_* test_mode}] \
-  -region bottom:[expr {$keepout_right + $pin_edge_offset}]-[expr {$die_width - $pin_edge_offset}]
+  -region bottom:$south_free-[expr {$die_width - $pin_edge_offset}]

@@ -17,9 +17,9 @@ set lane_channel      30.0
 set corridor          90.0
 set north_strip       200.0
 set core_margin       17.5
-set band_minimum      60.0
+set sram_band         130.0
+set port_band         185.0
 set sram_gap          20.0
-set sram_back_gap     4.0
 set row_halo          4.0
 set clock_pin_offset  10.0
 set pin_edge_offset   20.0
