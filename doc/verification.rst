@@ -64,30 +64,73 @@ followed by another select, which the RTL uses.
 3 Surviving mutants
 ===================
 
-The sign-off tool's mutant check passes its bars at both levels. The
-survivors of the current draw are listed below with the reason why no test
-at the ports shows them, or as open where none was found.
+The sign-off tool's mutant check passes its bars at both levels. Each
+survivor of the current draw was repeated with its own run. For none of
+them was an input sequence found that changes a value or an order that
+the interface fixes, and the table below gives the reason for each.
 
-======  ======  ============================================  ===================
-Level   No.     Change                                        Status
-======  ======  ============================================  ===================
-lane    8       vertical rounds 0 and 1 stored swapped        no test at 6
-                                                              multipliers: the
-                                                              swap reorders the
-                                                              terms of one sum
-lane    90, 92  alignment register also written on word-0     open: every extra
-                reads and idle cycles                         write was
-                                                              overwritten before
-                                                              use in all runs
-top     3       ``diag_request`` inverted                     open
-top     10      register reads always beat the dispatcher     no test: changes
-                at the vector store                           only the order of
-                                                              reads that return
-                                                              the same data
-top     22      AHB reset synchronizer not bypassed in        no test: only the
-                test mode                                     wait states of the
-                                                              first transfer
-                                                              differ
-top     106     a lane's field B rounds also wait for field   open, probably
-                A data                                        timing only
-======  ======  ============================================  ===================
+======  ======  ==============================  ============================================
+Level   No.     Change                          Why no run fails
+======  ======  ==============================  ============================================
+lane    8       vertical rounds 0 and 1 (and    Equivalent at the lane's 6 multipliers. The
+                2 and 3) stored swapped         four vertical products of a worker, the
+                                                rounding constant among them, are added into
+                                                one 23-bit sum before the shift, and all four
+                                                are stored for every pair and single before
+                                                the sum is read. The swap only reorders the
+                                                terms. At 8 multipliers it would mix
+                                                components, but a bench may not override the
+                                                parameter.
+lane    90, 92  one field A, line 0 operand of  Not reached. The extra write changes a result
+                context 0 (90) or 1 (92) also   only when it lands between the context's last
+                written on word-0 reads and     field A read and its first product. That
+                idle cycles                     needs several black singles queued for the
+                                                products between this pair and the one
+                                                before it while the pair after it has already
+                                                gathered, and the 8-cycle spacing of pair
+                                                requests works against it. A random lane
+                                                stress of 3,850 runs outside the benches
+                                                reached such a write after the context's
+                                                first product, when only line 1 operands were
+                                                left to read, in four runs. Before the first
+                                                product it came no closer than three cycles.
+top     3       ``diag_request`` inverted in    The core then also reads vectors in idle
+                the idle cycles of the          cycles of the register file. Each such read
+                register file                   uses the current VECTOR_INDEX, which only a
+                                                register access can change, so a VECTOR_DATA
+                                                read that takes one of them returns the same
+                                                vector, and the others go unused. Only the
+                                                activity of the vector store and the timing
+                                                of the dispatcher's and estimator's accesses
+                                                change, and the interface leaves both free.
+top     10      register reads always beat the  Neither access writes, so both orders return
+                dispatcher at the vector store  the same words. Only the wait states of the
+                                                AHB read and the timing of the tile's vector
+                                                fetch change, and the interface leaves both
+                                                free. Note that the arbiter serves the least
+                                                recently granted reader first, whereas the
+                                                concurrency table of the interface states a
+                                                fixed order.
+top     22      reset synchronizer not          The mutated select is the one fed by
+                bypassed in test mode           ``rst_n``, although the tool names the AHB
+                                                instance, which shares the source line. In
+                                                test mode the core then leaves reset two
+                                                ``clk`` edges after ``rst_n`` rises instead of
+                                                at once. The stream readies rise and the AHB
+                                                slave sees the core's reset end two cycles
+                                                later, and the interface leaves both times
+                                                free. The AHB instance alone would change
+                                                only the wait states of the first transfer
+                                                after ``hresetn``.
+top     106     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a context
+                wait for its field A data       already wait for its field A data, and that
+                                                flag stays set until the context is freed
+                                                after its last round, so the added condition
+                                                always holds where it is tested.
+======  ======  ==============================  ============================================
+
+Tracing survivor 22 showed a miss that no mutant stands for. A register
+transfer offered in the first ``hclk`` cycle after ``rst_n`` rises is
+answered with ERROR, and OKAY follows only on a retry, whereas section 9.6
+of the sampler interface gives OKAY after wait states. The core_reset and handshake
+runs retry such transfers, so they do not check that row.

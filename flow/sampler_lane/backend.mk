@@ -76,14 +76,44 @@ lane-views: $(LANE_VIEWS)/sampler_lane.lef $(LANE_VIEWS)/sampler_lane_slow.lib \
 # ECO and sign-off
 # ============================================================================
 #
-# The ECO reads the routed lane, and the parasitics of the last sign-off run
-# when they exist, and writes 6_1_eco.odb beside it.
+# The ECO reads the routed lane and the parasitics of its last sign-off run,
+# and writes 6_1_eco.odb and its DEF beside it. A copy of the lane's
+# configuration judges the ECO's database and GDS, and its [frozen] table
+# holds them to the signed-off database. The 6_final files stay as they are.
 
-LANE_SIGNOFF = $(BUILD)/signoff/lane_full
+LANE_SIGNOFF     = $(BUILD)/signoff/sampler_lane
+LANE_ECO_SIGNOFF = $(BUILD)/signoff/lane_eco
+LANE_ECO_CONFIG  = $(LANE)/eco/sampler_lane.toml
 
-lane-eco: $(LANE)/6_final.odb
+$(LANE)/6_1_eco.odb: $(LANE)/6_final.odb flow/sampler_lane/eco.tcl $(LANE_BACKEND)
+	@start=$$(date +%s); \
 	FLOW_DIR=$(LANE) SPEF_DIR=$(LANE_SIGNOFF)/parasitics $(OPENROAD) flow/sampler_lane/eco.tcl \
-	  > $(LANE)/logs/6_1_eco.log 2>&1 || { tail -20 $(LANE)/logs/6_1_eco.log; exit 1; }
+	  > $(LANE)/logs/6_1_eco.log 2>&1 || { tail -20 $(LANE)/logs/6_1_eco.log; exit 1; }; \
+	echo "6_1_eco: $$(( $$(date +%s) - start )) s"
+
+$(LANE)/6_1_eco.gds: $(LANE)/6_1_eco.odb flow/sampler_lane/stream.py
+	klayout -zz -r flow/sampler_lane/stream.py \
+	  -rd def_file=$(LANE)/6_1_eco.def \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef" \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd gds_files="$(LANE_GDS_IN)" \
+	  -rd out_file=$@ > $(LANE)/logs/6_1_eco_gds.log 2>&1 || { tail -20 $(LANE)/logs/6_1_eco_gds.log; exit 1; }
+
+lane-eco: $(LANE)/6_1_eco.gds
+
+$(LANE_ECO_CONFIG): signoff/sampler_lane.toml
+	@mkdir -p $(dir $@)
+	sed -e 's|^odb .*|odb   = "$(LANE)/6_1_eco.odb"|' \
+	    -e 's|^gds .*|gds   = "$(LANE)/6_1_eco.gds"|' $< > $@
+	printf '%s\n' '' '[frozen]' \
+	  'start = "$(LANE)/6_final.odb"' \
+	  'keep  = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]' >> $@
+
+.PHONY: lane-eco-signoff
+
+lane-eco-signoff: $(LANE)/6_1_eco.gds $(LANE_ECO_CONFIG)
+	signoff run $(LANE_ECO_CONFIG) -j $(NUM_CORES) --out $(LANE_ECO_SIGNOFF)
 
 lane-signoff: $(LANE)/6_final.gds
 	signoff run signoff/sampler_lane.toml -j $(NUM_CORES) --out $(LANE_SIGNOFF)

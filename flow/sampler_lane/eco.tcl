@@ -21,8 +21,8 @@ file mkdir $reports
 
 # Sign-off's own extraction is used when a run has left one for each
 # corner, else the routed wires are extracted here.
+define_process_corner -ext_model_index 0 X
 proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
@@ -62,14 +62,29 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# Only the plain filler masters are taken out. remove_fillers would take the
+# decap cells as well, because the kit's LEF gives them CLASS CORE SPACER,
+# and decap cannot go back into a routed row without breaking M1.b.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_cells} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed filler cells removed"
+
 global_route -start_incremental
+
+# The new buffers' wires are only estimated here, so hold is repaired
+# 20 ps beyond the stage margin to keep the margin at sign-off.
+set hold_margin [expr {$eco_hold_margin + 0.02}]
 
 # Buffers stay and pins keep their nets, so every changed net belongs to a
 # new, resized or moved cell.
 repair_timing -setup -hold \
   -setup_margin $eco_setup_margin \
-  -hold_margin $eco_hold_margin \
+  -hold_margin $hold_margin \
   -skip_buffer_removal \
   -skip_pin_swap \
   -skip_last_gasp
@@ -113,21 +128,48 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
 
 # ============================================================================
-# Route and fill
+# Route
 # ============================================================================
 
-detailed_route \
+# Read back from the database, the tree's nets are held to the doubled
+# spacing of their non-default rule at their own Metal1 pin landings, which
+# gives about 800 markers that no reroute can clear. The rules are taken off
+# for the route and put back after it. Only nets with markers are rerouted,
+# so the tree keeps its wires, which the DEF then marks as TAPER.
+set tree_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend tree_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [expr {[llength $tree_rules] / 2}] non-default rules lifted for the route"
+
+set route_args [list \
   -output_drc $reports/6_1_eco_drc.rpt \
   -droute_end_iter $route_end_iteration \
-  -verbose 1
+  -verbose 1]
+
+detailed_route {*}$route_args
 
 for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $reports/6_1_eco_antennas_$round.rpt]} {
     break
   }
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $reports/6_1_eco_drc.rpt -droute_end_iter $route_end_iteration
+  global_connect
+  detailed_route {*}$route_args
 }
+check_antennas -report_file $reports/6_1_eco_antennas.rpt
+
+foreach {net rule} $tree_rules {
+  $net setNonDefaultRule $rule
+}
+
+# ============================================================================
+# Fill and hand-off files
+# ============================================================================
 
 filler_placement $filler_cells
 check_placement -verbose
