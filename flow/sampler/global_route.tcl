@@ -15,6 +15,14 @@ open_stage 4_1_cts $top_sdc
 source flow/kit/layer_rc.tcl
 routing_layers top
 
+# The top uses under a fifth of its routing, but the buses from the corridor
+# turn into the south strip beside the lane cluster. With the lane's derating
+# of Metal2 and Metal3 ten rounds left an overflow of 12,822 there, and with
+# this lighter derating 2,902.
+foreach {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
