@@ -715,29 +715,36 @@ module sampler_tb;
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
-  // The slave sees the core leave reset through a synchronizer, so early transfers may get ERROR.
-  task automatic ahb_write_retry(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
+  // A transfer that starts while rst_n is low may get either answer, and after ERROR it
+  // is offered once more. Every other transfer near the release must get OKAY.
+  task automatic ahb_near_release(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                  input logic [31:0] expected, input string when);
+    logic [31:0] data;
     int status;
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      ahb_access(1'b1, address, data, unused, status);
-      if (status != AHB_ERROR)
-        break;
+    bit started_low;
+    string kind;
+
+    kind = "read";
+    if (write)
+      kind = "write";
+    started_low = rst_n !== 1'b1;
+    ahb_access(write, address, write_data, data, status);
+    if (started_low && status == AHB_ERROR) begin
+      $display("[%0t] %s 0x%03h %s: ERROR, offered again", $time, kind, address, when);
+      ahb_access(write, address, write_data, data, status);
     end
+
     if (status != AHB_OKAY)
-      fail($sformatf("AHB write 0x%03h after reset: %s", address, status_name(status)));
+      fail($sformatf("%s 0x%03h %s: %s, expected OKAY", kind, address, when, status_name(status)));
+    else if (!write && data !== expected)
+      fail($sformatf("read 0x%03h %s: 0x%08h, expected 0x%08h", address, when, data, expected));
   endtask
 
-  task automatic ahb_read_retry(input logic [11:0] address, output logic [31:0] data);
-    int status;
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      ahb_access(1'b0, address, 32'h0, data, status);
-      if (status != AHB_ERROR)
-        break;
-    end
-    if (status != AHB_OKAY)
-      fail($sformatf("AHB read 0x%03h after reset: %s", address, status_name(status)));
-  endtask
+  function automatic string release_offset(input int offset);
+    if (offset < 0)
+      return "started in the hclk cycle before rst_n rose";
+    return $sformatf("in hclk cycle %0d after rst_n rose", offset);
+  endfunction
 
   // ==========================================================================
   // Sequencing helpers
@@ -794,12 +801,12 @@ module sampler_tb;
 
   task automatic apply_settings();
     for (int i = 0; i < setting_count; i++)
-      ahb_write_retry(setting_entry[i][43:32], setting_entry[i][31:0]);
+      ahb_write(setting_entry[i][43:32], setting_entry[i][31:0]);
   endtask
 
   // RC counters are cleared by a write of any value, and a read leaves them as they are.
   task automatic clear_counters();
-    ahb_write_retry(REG_PIXELS, 32'h0);
+    ahb_write(REG_PIXELS, 32'h0);
     ahb_write(REG_FALLBACK, 32'h0);
     ahb_write(REG_ZERO_TILES, 32'h0);
     ahb_write(REG_FIELD_COUNT, 32'h0);
@@ -956,14 +963,12 @@ module sampler_tb;
       fail($sformatf("write during core reset: %s, expected ERROR", status_name(status)));
     wait_clk(20);
 
-    // First-cycle access after release
+    // First-cycle read after release
     fork
       release_core_reset();
       begin
         @(posedge rst_n);
-        ahb_read_retry(REG_SCRATCH, data);
-        if (data !== 32'h0)
-          fail($sformatf("SCRATCH after core reset reads 0x%08h", data));
+        ahb_near_release(1'b0, REG_SCRATCH, 32'h0, 32'h0, {release_offset(0), " in mid-traffic"});
       end
     join
     if (setting_count != 0)
@@ -986,10 +991,18 @@ module sampler_tb;
       end
     join
     wait_clk(10);
-    release_core_reset();
-    ahb_read_retry(REG_ID, data);
-    if (data !== ID_VALUE)
-      fail($sformatf("ID after core reset reads 0x%08h", data));
+
+    // Write one cycle after release
+    fork
+      release_core_reset();
+      begin
+        @(posedge rst_n);
+        wait_hclk(1);
+        ahb_near_release(1'b1, REG_SCRATCH, 32'h0FF5_E701, 32'h0, release_offset(1));
+      end
+    join
+    ahb_expect(REG_SCRATCH, 32'h0FF5_E701, {"SCRATCH written ", release_offset(1)});
+    ahb_expect(REG_ID, ID_VALUE, "ID after core reset");
   endtask
 
   // AHB reset in mid-traffic
@@ -1075,9 +1088,7 @@ module sampler_tb;
     int steps;
 
     power_on_reset();
-    ahb_read_retry(REG_ID, data);
-    if (data !== ID_VALUE)
-      fail($sformatf("ID reads 0x%08h", data));
+    ahb_expect(REG_ID, ID_VALUE, "ID after power-on reset");
 
     // rst_n after odd and even transfer counts
     for (int parity = 1; parity <= 2; parity++) begin
@@ -1093,10 +1104,8 @@ module sampler_tb;
         release_core_reset();
         begin
           @(posedge rst_n);
-          ahb_read_retry(REG_SCRATCH, data);
-          if (data !== 32'h0)
-            fail($sformatf("rst_n after %s number of transfers: SCRATCH reads 0x%08h, expected its reset value",
-                           parity == 1 ? "an odd" : "an even", data));
+          ahb_near_release(1'b0, REG_SCRATCH, 32'h0, 32'h0,
+                           $sformatf("%s after %0d transfers", release_offset(0), ahb_transfers));
         end
       join
       ahb_expect(REG_MARGIN, 32'd2, "MARGIN after rst_n");
@@ -1120,9 +1129,44 @@ module sampler_tb;
     join
     wait_clk(6);
     release_core_reset();
-    ahb_read_retry(REG_SCRATCH, data);
-    if (data !== 32'h0)
-      fail($sformatf("SCRATCH after a cut read and rst_n reads 0x%08h", data));
+    ahb_near_release(1'b0, REG_SCRATCH, 32'h0, 32'h0, {release_offset(0), " after a cut read"});
+
+    // First transfer at each offset from the release
+    for (int offset = -1; offset <= 3; offset++) begin
+      for (int write = 0; write <= 1; write++) begin
+        attempt = 32'h7E57_0000 + 32'(offset + 1) * 2 + 32'(write);
+        ahb_write(REG_SCRATCH, 32'h5C0F_F5E7);
+        ahb_write(REG_MARGIN, 32'd6);
+        wait_hclk(2);
+        assert_core_reset();
+        wait_clk(8);
+        if (offset < 0) begin
+          @(posedge hclk);
+          fork
+            ahb_near_release(1'(write), REG_SCRATCH, attempt, 32'h0, release_offset(offset));
+            begin
+              #6.3;
+              rst_n = 1'b1;
+              stream_hold = 1'b0;
+            end
+          join
+        end else begin
+          fork
+            release_core_reset();
+            begin
+              @(posedge rst_n);
+              wait_hclk(offset);
+              ahb_near_release(1'(write), REG_SCRATCH, attempt, 32'h0, release_offset(offset));
+            end
+          join
+        end
+        if (write)
+          ahb_expect(REG_SCRATCH, attempt, {"SCRATCH written ", release_offset(offset)});
+        else
+          ahb_expect(REG_SCRATCH, 32'h0, {"SCRATCH read again after a read ", release_offset(offset)});
+        ahb_expect(REG_MARGIN, 32'd2, {"MARGIN after a transfer ", release_offset(offset)});
+      end
+    end
 
     // hresetn at every cycle of a write
     previous = 32'h1357_0000;
