@@ -19,9 +19,13 @@ Run              Checks
 workload         rotating, zooming sequence, every pixel; prints
                  ``FIGURE pixels_per_cycle``
 spin30           30 degree spin at unity zoom, a measured limit (DR-15)
-core_reset       ``rst_n`` alone in mid-traffic, restart at a field (DR-9)
+core_reset       ``rst_n`` alone in mid-traffic, restart at a field (DR-9),
+                 a read and a write in the first ``hclk`` cycles after
+                 the release
 ahb_reset        ``hresetn`` alone in mid-traffic and during a transfer
-handshake        register crossing after resets of one domain (DR-4)
+handshake        register crossing after resets of one domain (DR-4), a
+                 read and a write starting one ``hclk`` cycle before and
+                 0 to 3 cycles after ``rst_n`` rises
 phase            output phase inside and outside the window (DR-5)
 motion           estimator on 270-line reference fields (DR-6, DR-14)
 slow_address     tiles always valid against a slow address stream (DR-7)
@@ -130,7 +134,12 @@ top     106     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a c
 ======  ======  ==============================  ============================================
 
 Tracing survivor 22 showed a miss that no mutant stands for. A register
-transfer offered in the first ``hclk`` cycle after ``rst_n`` rises is
-answered with ERROR, and OKAY follows only on a retry, whereas section 9.6
-of the sampler interface gives OKAY after wait states. The core_reset and handshake
-runs retry such transfers, so they do not check that row.
+transfer offered in the first ``hclk`` cycle after ``rst_n`` rises was
+answered with ERROR, whereas section 9.6 of the sampler interface gives
+OKAY after wait states. The core_reset and handshake runs used to retry
+such transfers. They now offer reads and writes one ``hclk`` cycle before
+and 0 to 3 cycles after the release and fail on ERROR or a wrong value, and
+with the RTL of that time both runs failed. The register slave now waits
+eight ``hclk`` edges before it answers ERROR, long enough for a release of
+``rst_n`` by the end of the address phase to reach its view of the core's
+reset state, and both runs pass.

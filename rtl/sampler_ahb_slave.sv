@@ -38,12 +38,16 @@ module sampler_ahb_slave (
     ERROR_LAST
   } state_t;
 
-  state_t state;
-  logic   acknowledge_sync;
-  logic   core_active_sync;
-  logic   core_armed_sync;
-  logic   primed;
-  logic   start;
+  localparam int unsigned RELEASE_EDGES = 8;
+  localparam int unsigned COUNT_WIDTH   = $clog2(RELEASE_EDGES);
+
+  state_t                 state;
+  logic [COUNT_WIDTH-1:0] settle_count;
+  logic                   settled;
+  logic                   acknowledge_sync;
+  logic                   core_active_sync;
+  logic                   core_armed_sync;
+  logic                   start;
 
   // Synchronizers from the core side
   sampler_sync u_acknowledge_sync (
@@ -66,20 +70,6 @@ module sampler_ahb_slave (
     .d     (core_armed),
     .q     (core_armed_sync)
   );
-
-  // The synchronizers read zero for two edges after reset, so nothing is
-  // decided from them until this shift register has filled.
-  logic [1:0] fill;
-
-  always_ff @(posedge hclk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill <= 2'b00;
-    end else begin
-      fill <= {fill[0], 1'b1};
-    end
-  end
-
-  assign primed = fill[1];
 
   assign start = hsel && htrans[1] && hready;
 
@@ -118,19 +108,31 @@ module sampler_ahb_slave (
     endcase
   end
 
+  // Core reset release
+  // ERROR waits eight hclk edges, so that a release of rst_n by the end of
+  // the address phase has reached core_active_sync. The release takes three
+  // clk edges (reset synchronizer, core_active) and three hclk edges
+  // (synchronizer, state register), one more at each crossing for a
+  // metastable first flop, and a clk cycle is never longer than an hclk
+  // cycle. The count also covers the two edges after an AHB reset in which
+  // the synchronizers read zero.
+  assign settled = settle_count == COUNT_WIDTH'(RELEASE_EDGES - 1);
+
   // Transfer sequence
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
-      state     <= IDLE;
-      request   <= 1'b0;
-      active    <= 1'b0;
-      hresp     <= 1'b0;
-      hrdata    <= '0;
+      state        <= IDLE;
+      settle_count <= '0;
+      request      <= 1'b0;
+      active       <= 1'b0;
+      hresp        <= 1'b0;
+      hrdata       <= '0;
     end else begin
       active <= 1'b1;
       case (state)
         IDLE, ERROR_LAST: begin
-          hresp <= 1'b0;
+          hresp        <= 1'b0;
+          settle_count <= '0;
           if (start || pending) begin
             state <= WAIT;
           end else begin
@@ -139,10 +141,15 @@ module sampler_ahb_slave (
         end
 
         WAIT: begin
-          if (primed && !core_active_sync) begin
-            hresp <= 1'b1;
-            state <= ERROR_FIRST;
-          end else if (primed && core_armed_sync && !acknowledge_sync) begin
+          if (!settled) begin
+            settle_count <= settle_count + 1'b1;
+          end
+          if (!core_active_sync) begin
+            if (settled) begin
+              hresp <= 1'b1;
+              state <= ERROR_FIRST;
+            end
+          end else if (core_armed_sync && !acknowledge_sync) begin
             request <= 1'b1;
             state   <= OPEN;
           end
