@@ -652,9 +652,10 @@ address or resource, or states that the order is free.
        new write buffer only after it has received and scored a block of the
        next field, so a fetch that started first reads whole vectors.
    * - Dispatcher, estimator and VECTOR_DATA reads of one vector buffer
-     - The dispatcher goes first, then the estimator, then the register
-       read. None waits forever, because the dispatcher reads at most eight
-       words per tile. The AHB slave inserts wait states meanwhile.
+     - The reader granted least recently goes first, and after reset the
+       dispatcher, then the estimator, then the register read. None waits
+       for more than two other grants. The AHB slave inserts wait states
+       meanwhile.
    * - VECTOR_DATA read of the buffer under write
      - The order is free, so the read returns the old or the new vector of
        that index.
