@@ -17,12 +17,12 @@ LEVEL_lane    := sampler_lane
 LEVEL_top     := sampler
 STAGES_lane   ?= $(LANE)
 STAGES_top    ?= $(BUILD)/topflow/sampler
-SIGNOFF_lane  ?= $(BUILD)/signoff/lane_full
+SIGNOFF_lane  ?= $(BUILD)/signoff/sampler_lane
 SIGNOFF_top   ?= $(BUILD)/signoff/sampler
 ENV_lane      :=
 ENV_top       := TOP_SDC=$(PROJECT)/constraints/sampler.sdc \
-                 LANE_LIB_SLOW=$(BUILD)/topflow/lane/sampler_lane_slow.lib \
-                 LANE_LIB_FAST=$(BUILD)/topflow/lane/sampler_lane_fast.lib
+                 LANE_LIB_SLOW=$(LANE)/views/sampler_lane_slow.lib \
+                 LANE_LIB_FAST=$(LANE)/views/sampler_lane_fast.lib
 
 # Inputs are never built from here: a missing one stops the target
 define need

@@ -9,8 +9,10 @@ Sampler runs
 Every run that decided something has a record in this folder. The table
 below gives the stage each reached and its figures at the slow corner (hold
 at the fast corner after the clock tree, and at the slow corner before it,
-with ideal clocks). Area is standard-cell area. signoff.csv holds the
-figures of the last recorded whole sign-off run of each level.
+with ideal clocks). Area is standard-cell area. The overflow of runs
+top-05 and top-06 comes from a global route that was stopped after two and
+ten rounds. signoff.csv holds the figures of the last recorded whole
+sign-off run of each level.
 
 =======  =======  =====  ============  ========  ========  ========  ========  =====  ==========
 Run      Commit   Level  Stage         WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
@@ -22,6 +24,9 @@ top-01   ac7aff7  top    placed        -0.278    -0.412    -0.87     n/a       n
 top-02   2f4a9db  top    placed        -1.912    -16.375   -0.466    n/a       n/a    895,025
 top-03   7bd1244  top    placed        -0.001    -0.001    -0.571    n/a       n/a    912,520
 top-04   347e5f0  top    clock tree    -1.189    -5.437    +0.062    n/a       n/a    1,010,470
+top-05   7bd1244  top    probe route   n/a       n/a       n/a       115,589   n/a    912,520
+top-06   78f6b0c  top    placed        -1.589    -4.522    -0.481    12,822    n/a    911,671
+top-07   9582873  top    clock tree    -0.106    -0.282    +0.044    n/a       n/a    n/a
 =======  =======  =====  ============  ========  ========  ========  ========  =====  ==========
 
 Records:
@@ -37,3 +42,6 @@ Records:
 * top_03_place.rst: the top placement after the collector fix
 * top_04_cts.rst: the first pass of the top's back end, through the clock
   tree
+* top_05_congestion.rst: the congestion of the south strip, fixed by two
+  macro rows, and the top's lighter routing derating (runs top-05, top-06)
+* top_07_route.rst: the top's back end on the new floorplan

@@ -11,7 +11,7 @@ export TMPDIR=/tmp
 export PLATFORM_DIR=${PLATFORM_DIR:-$root/build/flow/platform/ihp-sg13g2}
 
 level=${1:?usage: scripts/flat_timing.sh top|lane}
-lane_signoff=${FLAT_LANE_DIR:-build/signoff/lane_full}
+lane_signoff=${FLAT_LANE_DIR:-build/signoff/sampler_lane}
 top_signoff=${FLAT_TOP_DIR:-build/signoff/sampler}
 export FLAT_REPORTS=${FLAT_REPORTS:-build/correlation/flat_$level}
 

@@ -51,6 +51,22 @@ if {$sourced == 0} {
   exit 1
 }
 
+# A level's global route stage may source a table of its own after the
+# loader, and that table is what its estimates use.
+set stage_script flow/$::env(RC_LEVEL)/global_route.tcl
+if {![file exists $stage_script]} {
+  puts "rc_extract: FAIL $stage_script is missing"
+  exit 1
+}
+set stage_file [open $stage_script]
+foreach line [split [read $stage_file] \n] {
+  if {[regexp {^\s*source\s+(\S*(setRC|layer_rc)\S*)\s*$} $line -> path]} {
+    source [subst $path]
+    puts "rc_extract: $::env(RC_LEVEL) global route also sources $path"
+  }
+}
+close $stage_file
+
 tee -file $folder/flow_layer_rc.rpt -quiet {report_layer_rc}
 
 # Placement wire RC, converted from ohm/m and F/m
