@@ -41,7 +41,7 @@ set grt_hold_margin      0.05
 # Routing
 # ============================================================================
 
-set grt_adjustments      {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set grt_adjustments      {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_cell         sg13g2_antennanp
 set antenna_pin          A
 set antenna_iterations   5

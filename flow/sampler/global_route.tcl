@@ -17,8 +17,8 @@ routing_layers top
 
 # The top uses under a fifth of its routing, but the buses from the corridor
 # turn into the south strip beside the lane cluster. With the lane's derating
-# of Metal2 and Metal3 ten rounds left an overflow of 12,822 there, and with
-# this lighter derating 2,902.
+# of Metal2 and Metal3 ten rounds left an overflow of 12,822 there, with 0.4
+# and 0.3 still 2,902, and without derating none after 29 rounds.
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -75,6 +75,18 @@ check_placement -verbose
 # ============================================================================
 # First route
 # ============================================================================
+
+# Each time overflow is left, the router takes the tree's non-default rule
+# off one clock net and starts its rounds again, which took the top's route
+# past an hour. The rules are taken off every clock net at the start.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global_route: non-default rule taken off $ndr_nets clock nets"
 
 pin_access
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose

@@ -1,0 +1,82 @@
+.. ----------------------------------------------------------------------------
+.. top_07_route.rst    Top back end on the two-row south strip
+.. ----------------------------------------------------------------------------
+
+==================================================
+Run top-07: the top's back end on the new floorplan
+==================================================
+
+1 Run
+=====
+
+The top was synthesized, floorplanned and placed from commit 78f6b0c with
+the chain ports timed in shift mode only (commit 9582873 holds the same
+RTL, constraints and placement scripts). Its stages ran on 4 threads
+through placement and 8 from the clock tree on, against the routed lane's
+views of run lane-03. The register slave changed afterwards (commit
+778abe6), so this database does not hold the current RTL.
+
+=======================  ==========  ==========  ==========
+Figure                   placed      clock tree  GR, first
+=======================  ==========  ==========  ==========
+Setup WNS (slow)         -0.061 ns   -0.106 ns   -5.802 ns
+Setup TNS (slow)         -0.514 ns   -0.282 ns   -151.8 ns
+Hold WNS                 -0.467 ns   +0.044 ns   -0.966 ns
+Cells                    56,186      n/a         n/a
+Run time                 1,447 s     669 s       n/a
+                         + 614 s
+=======================  ==========  ==========  ==========
+
+Placement met the target of -0.48 ns. The floorplan check passed on the
+placed database (die aspect 1.600, lane channels 29.76 and 29.82 um,
+keep-out empty, every macro facing its logic), and all 44 scan chains
+shifted (at most 703 flops, scripts/scan_shift.sh).
+
+2 Clock tree
+============
+
+The clock tree step inserted 343 input and 114 output port buffers, built
+the register tree (3,427 sinks) and the macro tree (99 sinks), and repaired
+setup from -1.098 ns to -0.106 ns and hold from -1.743 ns to +0.044 ns with
+1,125 hold buffers. The register tree carries chains of delay buffers that
+hold the top's registers back to the lane clock pins' insertion delay, so
+the top's registers see 6.8 to 8.8 ns of latency at the slow corner.
+
+3 Global route
+==============
+
+Four attempts were made on the same clock-tree database.
+
+==========================  =====================  ==============================
+Derating (Metal2, 3, above)  Clock-tree rules      Outcome
+==========================  =====================  ==============================
+0.4, 0.3, 0.1               kept                   17 of 50 rounds in 34 min,
+                                                   stopped
+0.4, 0.3, 0.1, 12 rounds,   kept                   the router took the rule off
+congestion allowed                                 one clock net and restarted
+                                                   its rounds, twice, stopped
+0.4, 0.3, 0.1               taken off (276 nets)   17 of 50 rounds in 33 min,
+                                                   stopped
+0, 0, 0                     taken off (276 nets)   no overflow after 29 rounds
+                                                   (21 min 36 s)
+==========================  =====================  ==============================
+
+The last attempt routed every net, with 14.5% of the routing used::
+
+    Metal2   2027558   345264   17.03%   0 / 0 / 0
+    Metal3   2415361   563635   23.34%   0 / 0 / 0
+    Metal4   2037339   140977    6.92%   0 / 0 / 0
+    Metal5   2522018   302086   11.98%   0 / 0 / 0
+    TopMetal1 484025    24389    5.04%   0 / 0 / 0
+
+Its settings are now the top's global route stage. On global-route
+parasitics, setup fell to -5.802 ns (a reset recovery path through the
+delay chains) and many nets driven by small placement buffers over the
+long top-level wires broke the slew limit (a buf_1 with 1.45 ns of slew on
+0.23 pF), which the stage's repair steps then work on.
+
+4 Not run
+=========
+
+The figures after the global route stage's repair, detailed routing,
+fill, GDS and the top's sign-off run are recorded below when they exist.

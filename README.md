@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Placed top with its four lanes (run top-03)](runs/top_03_place.png)
+![Placed top with its four lanes and two macro rows (run top-07)](runs/top_07_place.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -19,64 +19,77 @@ integration notes are doc/integration.rst.
 
 Each figure below names the run that made it, and runs/README.rst gives
 the commit of every run. The lane's RTL is unchanged since commit fc380f9.
-The top's RTL at this commit differs from that of run top-03 (commit
-7bd1244) only in the reset of the collector's four output-queue last flags
-(commit 347e5f0). The project is **not signed off**: the
-lane passes sign-off, and the top has not yet been through it.
+The top's RTL changed after run top-07 (commit 9582873) in the register
+slave only, which now answers a transfer after a core reset as the
+interface's section 9.6 requires (commit 778abe6). The project is **not
+signed off**: the lane passes sign-off, and the top has been taken through
+its clock tree but not yet through global routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS | lane-03 |
-| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run on a routed top | none |
+| Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
+| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run, the top is not routed | none |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-03 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
-| Placed slow-corner slack, top | no worse than -0.48 ns | -0.001 ns | top-03 |
+| Placed slow-corner slack, top | no worse than -0.48 ns | -0.061 ns | top-07 |
+| Top after the clock tree | | setup -0.106 ns, hold +0.044 ns (fast) | top-07 |
+| Global-route overflow, top | 0 | not converged (see runs/top_07_route.rst) | top-07 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure) | bench workload |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-03 |
-| Scan chains | at most 800 flops, one domain | 44 chains: lanes 674 to 675, top 700 to 703 (clk) and 95 (hclk), all shifted | top-03 |
+| Scan chains | at most 800 flops, one domain | 44 chains: lanes 674 to 675, top up to 703 (clk) and 95 (hclk), all shifted | top-07 |
 | Static IR drop, lane share | 1.5% | 0.06% | lane-03 |
 | DRC and LVS, lane | clean | clean (extra rules left out, as at a release) | lane-03 |
-| Die | 1.6:1, keep-out 20% x 30% | 5,256 x 3,285 um, keep-out 1,051.2 x 985.5 um | top-03 |
+| Die | 1.6:1, keep-out 20% x 30% | 5,256 x 3,285 um, keep-out 1,051.2 x 985.5 um | top-07 |
 | Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-03 |
-| Top's own cells | about 14,000 | 56,013 placed, 35,750 logic | top-03, top-01 |
-| Pre-route unit R and C | within 5% of OpenRCX | up to 457% off (Metal2 R) | rc_correlation |
+| Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
+| Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
 | Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | 63 of 200 outside, lane | stage_margins |
 | Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20; 27/30 and 19/20 | function runs |
-| Coverage, lines and branches | 90% | 100% lane; top passes | function runs |
+| Coverage, lines and branches | 90% | 100% lane; 99.31% and 98.91% top | function runs |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference
 model and its cases; the RTL of every unit at full size with all 17 macros;
-both testbenches (16 runs) with coverage and mutants in CI; constraints for
+both testbenches (19 runs) with coverage and mutants in CI; constraints for
 `func` and `shift` at both levels; the lane flow from synthesis to GDS and
-views, and its sign-off; the top flow through placement; the own checks
-(four-state reset check, scan shift, floorplan and scan targets, RC
-correlation, stage margins, flat timing), each seen to fail on a bad input.
+views, its sign-off, and an ECO stage whose result passes sign-off; the top
+flow through the clock tree on a floorplan whose south strip no longer
+overflows global routing by 115,589; the own checks (four-state reset
+check, scan shift, floorplan and scan targets, RC correlation, stage
+margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's routing, GDS and sign-off run. The first pass (run top-04) ran
-  the clock tree on the placement of run top-02, the RTL before the
-  collector fix (WNS -1.189 ns, hold +0.062 ns), and its global route did
-  not finish. RTL freeze is not declared.
+- The top's global route does not converge. Overflow is left where the
+  corridor's buses enter the south strip beside the south-west lane, and
+  the router spends rounds taking clock-tree rules off one net at a time.
+  Detailed routing, GDS and the top's sign-off run have not run on the top.
+  RTL freeze is not declared.
+- The top database of run top-07 predates the register slave's fix (commit
+  778abe6), so the next top pass starts again from synthesis.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
-  every check, is written but has not yet run through.
-- `rc_correlation`: the flow's pre-route per-layer R and C are far from the
-  extracted figures; flow/kit/layer_rc.tcl holds the extracted table and no
-  stage reads it yet.
+  every check, is written but has not yet run through. It does not yet
+  take the lane's ECO stage.
+- `rc_correlation`: the lane was built with the platform's wire RC, which
+  is far from the extracted figures. The top's stages read the extracted
+  table (flow/kit/layer_rc.tcl), and the top's own compare needs its routed
+  database.
 - `stage_margins`: global-route setup slack on the lane's 200 worst
   endpoints differs from sign-off by up to 0.675 ns.
 - `flat_timing`: needs the routed top.
 - Sizes: the lane is 1.7 times and the top 2.5 to 3.9 times the cell
   estimates, so the die is larger than planned (specification, section 7).
-- Surviving mutants with no test: lane 8, 90 and 92 and top 3, 10, 22 and
-  106 of the current draw (doc/verification.rst).
-- Hold at the lane's fast corner has 5.5 ps of margin, and the lane's ECO
-  stage did not converge on its trial round.
-- The lane abstract obstructs all of TopMetal1, so the top cannot yet cross
-  a lane north to south as the plan allows.
+- Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10,
+  22 and 106 (doc/verification.rst gives the reason for each; lane 90 and
+  92 are not reached and not proven unreachable).
+- Hold at the signed-off lane's fast corner has 5.5 ps of margin. The ECO
+  result raises it to 52 ps but is not yet the lane that the top places.
+- The lane abstract obstructs all of TopMetal1, so the top cannot cross a
+  lane north to south as the plan allows (specification, section 7.4).
+- The top bench has no run in test mode.
 
 ## Building and testing
 
