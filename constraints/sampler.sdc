@@ -167,10 +167,10 @@ if {$mode eq "flow"} {
 
 # Bits 0 to 42 shift on clk (lanes and the top's core chains), bit 43 on hclk.
 # The tester uses the chain ports only in shift mode, so the functional mode
-# and the flow give the whole period to the run from the north lanes' chains
-# to the south edge.
-set test_budget(func)  0.0
-set test_budget(flow)  0.0
+# and the flow leave most of the period to the run from the north lanes'
+# chains to the south edge.
+set test_budget(func)  1.0
+set test_budget(flow)  1.0
 set test_budget(shift) 20.0
 
 set core_scan_in  {}

@@ -536,7 +536,7 @@ Luma and address inputs                   west    3.9 ns input
 Pixel outputs                             east    4.3 ns output
 ``pix_ready``                             east    4.3 ns input
 AHB-Lite                                  south   5.0 ns each way
-``scan_in``, ``scan_out``                 south   20 ns each way, shift mode only
+``scan_in``, ``scan_out``                 south   1.0 ns in func, 20 ns in shift
 ========================================  ======  ===============================
 
 8.3 Lane port budgets

@@ -43,11 +43,22 @@ sdc  = ["constraints/sampler.sdc"]
 
 # The test controls are held by case analysis in func mode and take half of
 # the period there. The chain ports are used only in shift mode, where every
-# port takes half of the 40 ns period.
+# port takes half of the 40 ns period, so in func mode they get a tenth of
+# the period.
 [[timing.port]]
 name      = ["scan_en", "test_mode"]
 modes     = ["func"]
 input_ns  = [0.0, 4.8]
+
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name      = ["*"]
