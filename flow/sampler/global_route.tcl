@@ -118,6 +118,17 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_ti
 # Antennas
 # ============================================================================
 
+# The macros' read data nets are held since the scan stage, and a diode
+# cannot join a held net (ODB-0373), so the hold is lifted for the repair.
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr held
+  }
+}
+puts "global_route: dont_touch cleared on $held nets"
+
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
