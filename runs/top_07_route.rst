@@ -73,7 +73,20 @@ Its settings are now the top's global route stage. On global-route
 parasitics, setup fell to -5.802 ns (a reset recovery path through the
 delay chains) and many nets driven by small placement buffers over the
 long top-level wires broke the slew limit (a buf_1 with 1.45 ns of slew on
-0.23 pF), which the stage's repair steps then work on.
+0.23 pF). The stage's electrical repair brought setup to -2.864 ns and its
+timing repair to -1.790 ns (TNS -78.5 ns, 64 endpoints), all on paths from
+the reference band's read registers to the SAD's reference registers.
+Hold repair then started from -0.983 ns on 467 endpoints. The stage
+stopped in diode repair with ODB-0373, because the scan stage holds the
+macros' read data nets (dont_touch) and a diode cannot join a held net.
+The stage now lifts that hold before the diode repair and was run again.
+
+The worst path shows the cause. The SAD's reference registers were placed
+at the west end of the south strip (x = 1,309 um), and the read data of
+the easternmost reference macro (x = 4,842 um) crosses 3.5 mm through
+three placement buffers and the selection logic. On placement parasitics
+this path had +1.49 ns after the clock tree. A region that holds the SAD
+between the reference band's macros is the next placement change.
 
 4 Not run
 =========

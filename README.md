@@ -23,7 +23,7 @@ The top's RTL changed after run top-07 (commit 9582873) in the register
 slave only, which now answers a transfer after a core reset as the
 interface's section 9.6 requires (commit 778abe6). The project is **not
 signed off**: the lane passes sign-off, and the top has been taken through
-its clock tree but not yet through global routing.
+its clock tree and global routing but not yet through detailed routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ its clock tree but not yet through global routing.
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | -0.061 ns | top-07 |
 | Top after the clock tree | | setup -0.106 ns, hold +0.044 ns (fast) | top-07 |
-| Global-route overflow, top | 0 | not converged (see runs/top_07_route.rst) | top-07 |
+| Global-route overflow, top | 0 | 0 after 29 rounds; setup -1.790 ns after repair | top-07 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure) | bench workload |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-03 |
@@ -63,11 +63,12 @@ margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's global route does not converge. Overflow is left where the
-  corridor's buses enter the south strip beside the south-west lane, and
-  the router spends rounds taking clock-tree rules off one net at a time.
-  Detailed routing, GDS and the top's sign-off run have not run on the top.
-  RTL freeze is not declared.
+- The top's global route converges with no overflow once the clock-tree
+  rules are taken off and the layers are not derated (run top-07), but
+  setup after its repair is -1.790 ns, on the 3.5 mm paths from the
+  reference band's eastern macros to the SAD placed at the strip's west
+  end. Detailed routing, GDS and the top's sign-off run have not run on
+  the top. RTL freeze is not declared.
 - The top database of run top-07 predates the register slave's fix (commit
   778abe6), so the next top pass starts again from synthesis.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
