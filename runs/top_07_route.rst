@@ -17,13 +17,14 @@ views of run lane-03. The register slave changed afterwards (commit
 778abe6), so this database does not hold the current RTL.
 
 =======================  ==========  ==========  ==========
-Figure                   placed      clock tree  GR, first
+Figure                   placed      clock tree  global
+                                                 route
 =======================  ==========  ==========  ==========
-Setup WNS (slow)         -0.061 ns   -0.106 ns   -5.802 ns
-Setup TNS (slow)         -0.514 ns   -0.282 ns   -151.8 ns
-Hold WNS                 -0.467 ns   +0.044 ns   -0.966 ns
+Setup WNS (slow)         -0.061 ns   -0.106 ns   -0.439 ns
+Setup TNS (slow)         -0.514 ns   -0.282 ns   -0.765 ns
+Hold WNS                 -0.467 ns   +0.044 ns   -0.028 ns
 Cells                    56,186      n/a         n/a
-Run time                 1,447 s     669 s       n/a
+Run time                 1,447 s     669 s       3,494 s
                          + 614 s
 =======================  ==========  ==========  ==========
 
@@ -79,7 +80,27 @@ the reference band's read registers to the SAD's reference registers.
 Hold repair then started from -0.983 ns on 467 endpoints. The stage
 stopped in diode repair with ODB-0373, because the scan stage holds the
 macros' read data nets (dont_touch) and a diode cannot join a held net.
-The stage now lifts that hold before the diode repair and was run again.
+The stage now lifts that hold before the diode repair and was run again
+on 8 threads, which took 3,494 s and ended as below.
+
+=======================  ============  ============
+Figure                   first route   stage end
+=======================  ============  ============
+Overflow                 0             0
+Setup WNS (slow)         -5.802 ns     -0.439 ns
+Setup TNS (slow)         -151.8 ns     -0.765 ns
+Hold WNS                 -0.966 ns     -0.028 ns
+Hold TNS                 -29.270 ns    -0.136 ns
+Antenna violations       1,317         0
+=======================  ============  ============
+
+Repair on 8 threads ended better than the stopped run on 4 (-1.790 ns),
+since the resizer's choices follow the thread count. The stage's report
+still lists 22 slew and 18 fanout violations on the flow's limits, among
+them gated clock roots with 16 sinks, which the clock tree's leaf clusters
+should have kept to 8. The 576 read data pins of the macros are listed
+against the Liberty's unit slip, which sign-off replaces by the SDC's
+64 fF.
 
 The worst path shows the cause. The SAD's reference registers were placed
 at the west end of the south strip (x = 1,309 um), and the read data of

@@ -34,7 +34,7 @@ its clock tree and global routing but not yet through detailed routing.
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | -0.061 ns | top-07 |
 | Top after the clock tree | | setup -0.106 ns, hold +0.044 ns (fast) | top-07 |
-| Global-route overflow, top | 0 | 0 after 29 rounds; setup -1.790 ns after repair | top-07 |
+| Global route, top | no overflow | 0 after 29 rounds; setup -0.439 ns, hold -0.028 ns after repair | top-07 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure) | bench workload |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-03 |
@@ -64,11 +64,12 @@ margins, flat timing), each seen to fail on a bad input.
 Open, each listed in signoff/pending or below:
 
 - The top's global route converges with no overflow once the clock-tree
-  rules are taken off and the layers are not derated (run top-07), but
-  setup after its repair is -1.790 ns, on the 3.5 mm paths from the
-  reference band's eastern macros to the SAD placed at the strip's west
-  end. Detailed routing, GDS and the top's sign-off run have not run on
-  the top. RTL freeze is not declared.
+  rules are taken off and the layers are not derated (run top-07). Setup
+  after its repair is -0.439 ns and hold -0.028 ns, and 22 slew and 18
+  fanout violations are left. The worst paths run 3.5 mm from the
+  reference band's eastern macros to the SAD, which the placer put at the
+  strip's west end. Detailed routing, GDS and the top's sign-off run have
+  not run on the top. RTL freeze is not declared.
 - The top database of run top-07 predates the register slave's fix (commit
   778abe6), so the next top pass starts again from synthesis.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
