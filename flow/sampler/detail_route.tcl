@@ -21,8 +21,6 @@ file mkdir $reports
 # ============================================================================
 
 set route_args [list \
-  -bottom_routing_layer [dict get $kit_layers top_signal_min] \
-  -top_routing_layer [dict get $kit_layers top_signal_max] \
   -output_drc $reports/5_2_route_drc.rpt \
   -output_maze $reports/5_2_maze.log \
   -drc_report_iter_step 5 \

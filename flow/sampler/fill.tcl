@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 set inside 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} continue
-  set area [[$blockage getBBox] getBox]
+  set area [$blockage getBBox]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
