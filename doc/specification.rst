@@ -572,6 +572,40 @@ with no logic between, because the grant must reach the macro in one cycle.
 Hold at the SRAM inputs is largest at the slow corner (up to 1.05 ns on
 ``A_DIN``), so hold is repaired at both corners.
 
+8.5 Stage margins and wire RC
+-----------------------------
+
+Each repair step of the flow works to a margin above the sign-off limits,
+so that the losses of the later stages are paid for in advance. The
+margins below are those of both levels (flow/sampler_lane and flow/sampler,
+backend_settings.tcl and settings.tcl).
+
+=======================  =============  ============  ==========================
+Stage                    Setup margin   Hold margin   Reason
+=======================  =============  ============  ==========================
+Placement                0.0 ns         none          hold waits for the tree
+Clock tree               0.20 ns        0.08 ns       setup reads up to 0.6 ns
+                                                      worse at global route
+Global route             0.05 ns        0.05 ns       extraction differs little
+                                                      from global-route
+                                                      estimates
+ECO, lane                0.02 ns        0.05 ns       the last round, on
+                                                      sign-off parasitics
+=======================  =============  ============  ==========================
+
+Slew and capacitance are repaired 20% short of their limits, because
+sign-off extracts the slow corner at 1.12 times nominal capacitance. An
+endpoint that meets its stage's margin must not fail at sign-off, and on
+each level's 200 worst endpoints the global-route slack must lie within
+0.3 ns of sign-off's (scripts/stage_margins.py).
+
+Before routing, the top's stages take per-layer wire R and C from
+flow/kit/layer_rc.tcl, which scripts/rc_table.py derives from the OpenRCX
+extraction of the routed lane. The lane's stages were run with the
+platform's values, which put Metal2 at five times its extracted
+resistance. The pre-route values must lie within 5% of the extracted ones
+(scripts/rc_compare.py).
+
 9 Test
 ======
 
