@@ -109,8 +109,32 @@ three placement buffers and the selection logic. On placement parasitics
 this path had +1.49 ns after the clock tree. A region that holds the SAD
 between the reference band's macros is the next placement change.
 
-4 Not run
+4 Detailed route
+================
+
+Detailed routing started from the global route stage's database on 8
+threads. Its first pass took 35 min and left 107,600 violations, against
+7,225 on the lane, mostly shorts on Metal2 and Metal3::
+
+    Viol/Layer     Metal2  Metal3  Metal4  Metal5  TopMetal1
+    Metal Spacing    8954     479    1243    1115        776
+    Recheck          6994    5067    1186    2426          4
+    Short           36010   22039    1384   17712       1350
+
+Without derating, global routing put 2.55 mm of every 10 mm of wire on
+Metal2, the layer that the cells' pins also need. The zero derating that
+let global routing converge therefore leaves too little room for the
+detailed router. The placement must make the congestion go away instead:
+the SAD near the middle of the reference band, and less logic where the
+corridor's buses enter the south strip, so that global routing converges
+with the lane's derating.
+
+5 Not run
 =========
 
-The figures after the global route stage's repair, detailed routing,
-fill, GDS and the top's sign-off run are recorded below when they exist.
+Detailed routing did not finish in this pass, so fill, the final
+database, the GDS, the top's sign-off run, flat timing and the top's RC
+compare have not run. The fill and final stages and the GDS stream were
+run once on the global-route database to check the scripts (fill placed
+437,412 filler cells, the stream took 32 s), which found and fixed two
+errors in them. Nothing of that trial is a result.
