@@ -23,7 +23,8 @@ The top's RTL changed after run top-07 (commit 9582873) in the register
 slave only, which now answers a transfer after a core reset as the
 interface's section 9.6 requires (commit 778abe6). The project is **not
 signed off**: the lane passes sign-off, and the top has been taken through
-its clock tree and global routing but not yet through detailed routing.
+its clock tree and global routing, and its detailed routing does not yet
+converge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,8 +69,11 @@ Open, each listed in signoff/pending or below:
   after its repair is -0.439 ns and hold -0.028 ns, and 22 slew and 18
   fanout violations are left. The worst paths run 3.5 mm from the
   reference band's eastern macros to the SAD, which the placer put at the
-  strip's west end. Detailed routing, GDS and the top's sign-off run have
-  not run on the top. RTL freeze is not declared.
+  strip's west end. The first pass of detailed routing left 107,600
+  violations, mostly Metal2 and Metal3 shorts, because global routing
+  without derating crowds Metal2. The next placement must remove the
+  congestion so that the lane's derating can stay. GDS and the top's
+  sign-off run have not run on the top. RTL freeze is not declared.
 - The top database of run top-07 predates the register slave's fix (commit
   778abe6), so the next top pass starts again from synthesis.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
