@@ -26,7 +26,7 @@ top-03   7bd1244  top    placed        -0.001    -0.001    -0.571    n/a       n
 top-04   347e5f0  top    clock tree    -1.189    -5.437    +0.062    n/a       n/a    1,010,470
 top-05   7bd1244  top    probe route   n/a       n/a       n/a       115,589   n/a    912,520
 top-06   78f6b0c  top    placed        -1.589    -4.522    -0.481    12,822    n/a    911,671
-top-07   9582873  top    global route  -0.439    -0.765    -0.028    0         n/a    n/a
+top-07   9582873  top    route, 1 pass -0.439    -0.765    -0.028    0         107,600 n/a
 =======  =======  =====  ============  ========  ========  ========  ========  =====  ==========
 
 Records:
