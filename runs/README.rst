@@ -14,20 +14,20 @@ top-05 and top-06 comes from a global route that was stopped after two and
 ten rounds. signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
 
-=======  =======  =====  ============  ========  ========  ========  ========  =====  ==========
-Run      Commit   Level  Stage         WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)
-=======  =======  =====  ============  ========  ========  ========  ========  =====  ==========
-lane-01  ac7aff7  lane   placed        +0.012    0         -0.65     n/a       n/a    n/a
-lane-02  fc380f9  lane   placed        +0.564    0         -0.654    n/a       n/a    613,765
-lane-03  e36d5e9  lane   signed off    +0.411    0         +0.0055   0         0      671,018
-top-01   ac7aff7  top    placed        -0.278    -0.412    -0.87     n/a       n/a    886,000
-top-02   2f4a9db  top    placed        -1.912    -16.375   -0.466    n/a       n/a    895,025
-top-03   7bd1244  top    placed        -0.001    -0.001    -0.571    n/a       n/a    912,520
-top-04   347e5f0  top    clock tree    -1.189    -5.437    +0.062    n/a       n/a    1,010,470
-top-05   7bd1244  top    probe route   n/a       n/a       n/a       115,589   n/a    912,520
-top-06   78f6b0c  top    placed        -1.589    -4.522    -0.481    12,822    n/a    911,671
-top-07   9582873  top    route, 1 pass -0.439    -0.765    -0.028    0         107,600 n/a
-=======  =======  =====  ============  ========  ========  ========  ========  =====  ==========
+=======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
+Run      Commit   Level    Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC      Area (um2)
+=======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
+lane-01  ac7aff7  lane     placed       +0.012    0         -0.65    n/a       n/a      n/a
+lane-02  fc380f9  lane     placed       +0.564    0         -0.654   n/a       n/a      613,765
+lane-03  e36d5e9  lane     signed off   +0.411    0         +0.0055  0         0        671,018
+top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
+top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
+top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
+top-04   347e5f0  top      clock tree   -1.189    -5.437    +0.062   n/a       n/a      1,010,470
+top-05   7bd1244  top      probe route  n/a       n/a       n/a      115,589   n/a      912,520
+top-06   78f6b0c  top      placed       -1.589    -4.522    -0.481   12,822    n/a      911,671
+top-07   9582873  top      first route  -0.439    -0.765    -0.028   0         107,600  n/a
+=======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
 
