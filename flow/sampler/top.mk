@@ -5,7 +5,7 @@
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(CURDIR)/build/flow/platform/ihp-sg13g2
 LANE          ?= $(CURDIR)/build/flow/sampler_lane
-TOP_BUILD     := $(CURDIR)/build/topflow
+TOP_BUILD     ?= $(CURDIR)/build/topflow
 TOP           := $(TOP_BUILD)/sampler
 TOP_THREADS   ?= 4
 
