@@ -182,8 +182,8 @@ fix or the reason for none, and the test or run that covers it.
        15 degree steps, turns give 0.786 pixels per cycle over the sequence
        (0.795 before) and 0.759 on the workload case (0.762).
      - minor
-     - Model to take its product cycles from ``MULTIPLIERS``. No stage may
-       be added to the lane's latency path.
+     - Model to take its product cycles from ``MULTIPLIERS``, as it now
+       does (SR-4). No stage may be added to the lane's latency path.
      - Lane bench latency_90 and latency_20 at ``MULTIPLIERS`` = 6, bank
        cycle model.
    * - CR-3
@@ -240,3 +240,88 @@ fix or the reason for none, and the test or run that covers it.
        slave leaves reset.
      - Top bench ahb_reset with a transfer in the first cycle after
        ``hresetn``, and a run that forces the late release.
+
+4 Second review of the plan
+===========================
+
+A second review read the plan against the requirements and worked six
+cases through it. Every case held for the plan as written. The table below
+gives each case, what it showed, its severity, the outcome for the design
+and the test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Test or run
+   * - SR-1
+     - An unrotated pan of 8 pixels per field gives vx = 8. Field B's
+       window surrounds the unmoved footprint with a margin of 2, so the
+       shifted neighborhoods leave it and motion compensation is lost for
+       any motion above the margin.
+     - serious
+     - Fixed. Each tile header carries a base vector, the median of its
+       blocks' vectors, which the producer reads through VECTOR_DATA.
+       Window B moves by the base, and the dispatcher's margin test
+       compares each vector with the base. The lanes are unchanged.
+     - Top bench motion (case pan): no fallback once the pan has settled.
+       It fails on the dispatcher without the base.
+   * - SR-2
+     - A core reset after the estimator has taken the first reference
+       beat, while the first luma beat still waits. If the two producers
+       then restart at different fields, every later field is compared
+       with one of the opposite parity, and no field number shows it.
+     - moderate
+     - Specified. Both producers restart together at a matching pair of
+       fields (sampler interface, section 9.4). The RTL needed no change.
+     - Top bench core_reset, with the reset between the two first beats
+       and every vector read back.
+   * - SR-3
+     - ``hresetn`` rises just after an ``hclk`` edge and a master's first
+       write ends its address phase at the next edge, with ``hready``
+       high from the fabric's default slave, while the slave's
+       synchronized reset is still low.
+     - none
+     - Already handled (CR-6). The slave samples the address phase while
+       its synchronized reset is low and holds the transfer in wait
+       states.
+     - Top bench ahb_reset, with ``hready`` driven as a fabric
+       multiplexer drives it: OKAY after 9 wait states, data read back.
+   * - SR-4
+     - With load priority at half full, loads hold the banks for a whole
+       tile, after which the multipliers alone pace the gathers: 0.57
+       pixels per cycle at 20 degrees. The plan's model covered only the
+       bank scheduler.
+     - serious
+     - Already handled by the turns of CR-1. The bank cycle model now
+       follows the lane RTL with its two contexts, 8 product cycles and
+       request port, and an always-valid source. It gives 0.572 at 20
+       degrees with load priority, and with turns 0.686 there and 0.775
+       over the sequence. Between 15 and 30 degrees single points lie at
+       0.68 to 0.70.
+     - Bank cycle model, top bench workload (0.752, model 0.752).
+   * - SR-5
+     - At zoom 1 with a source offset of 1.5 pixels, output pixels 14 and
+       15 lie in different blocks and travel alone, so pixel 15 cannot
+       compute its Cr at pixel 14's position, as the plan requires.
+     - moderate
+     - Already handled. The sampler interface, section 4, has a lone pixel
+       take its chroma at its own position with its own block's vector,
+       so the lane's result depends on its own request only. The Cb and
+       Cr of such a pixel pair are then taken one output pixel apart.
+     - Top bench straddle, two tiles with lone pixels on both sides of a
+       block edge, with equal and with different vectors.
+   * - SR-6
+     - At 90 degrees and zoom 0.8, two adjacent pixels 1.25 frame lines
+       apart need three lines in both fields, eight reads from one bank,
+       and a result at edge 19 or 20.
+     - serious
+     - Already handled. The pairing rule sends two pixels as a pair only
+       when they lie less than one frame line apart, so a pair spans three
+       lines in at most one field and needs at most six gather cycles.
+     - Top bench straddle and lane bench latency_90, each with a tile at
+       90 degrees and zoom 0.8 (latency at most 18 cycles).

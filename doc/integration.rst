@@ -36,8 +36,9 @@ hresetn    south      AHB reset, active low, asynchronous assertion. The block
 The two clocks need no fixed phase, and the only crossing between them is
 inside the register slave. Either reset may be asserted alone at any time.
 After a core reset the tile and address producers must restart at the first
-tile of a field, and the luma and reference producers at the first beat of a
-field (the sampler interface, section 9.4). The output field must keep the
+tile of a field, and the luma and reference producers together, at the first
+beats of an input field and of its reference field (the sampler interface,
+section 9.4). The output field must keep the
 phase window of the sampler interface, section 7.5, against the input field.
 
 In shift mode both clocks run at 25 MHz with ``scan_en`` and ``test_mode``

@@ -126,6 +126,8 @@ Bits       Field           Meaning
 [64]       vector_buffer   vector store buffer that holds this tile's vectors
 [65]       parity          parity of field A (the current field)
 [73:66]    tile_width      output pixels per tile row, 1 to 255
+[81:74]    base_vx         base vector of the tile, x (signed, section 6.2)
+[89:82]    base_vy         base vector of the tile, y (signed, section 6.2)
 others     reserved        zero
 =========  ==============  ===================================================
 
@@ -176,8 +178,9 @@ tile n of the tile stream serves tile n of the address stream. Tile 0 holds
 the addresses up to and including the first ``addr_last``, and tile n the
 addresses after the n-th ``addr_last`` up to and including the next one.
 The producer must choose the windows so that every field A neighborhood
-that the tile's in-picture addresses need lies inside window A. A motion margin of at most 2 pixels and 2 field lines is added
-around window B (section 6.2).
+that the tile's in-picture addresses need lies inside window A. Window B
+is the same footprint in field B, moved by the tile's base vector and
+enlarged by the motion margin on every side (section 6.2).
 
 A tile's header and footprint are sent to the lanes only after every lane
 has finished gathering for the tile that held the same slot before it, and
@@ -205,7 +208,16 @@ when all of the following hold, and otherwise each travels alone:
 
 ``pix_c`` carries Cb for an even column and Cr for an odd column. For a
 pair, both are interpolated at the even pixel's position. A pixel that
-travels alone takes its chroma at its own position. ``pix_last`` is set on
+travels alone takes its chroma at its own position and with its own
+block's vector. Where an even and an odd pixel of one row travel alone, as
+across a block boundary, their Cb and Cr are therefore taken one output
+pixel apart. This keeps the lane's result a function of its own request.
+
+The pairing rule also bounds a pair's gathers. The two pixels lie less than
+half a field line apart, so their lines span three lines in at most one of
+the two fields, which are offset by half a line. A pair therefore reads at
+most three lines of one field and two of the other, at most six words from
+one bank. ``pix_last`` is set on
 the pixel whose address had ``addr_last``. Pixels leave in address order,
 one per transfer.
 
@@ -279,12 +291,27 @@ the zero vector.
 6.2 Motion margin
 -----------------
 
+Each tile carries a base vector (base_vx, base_vy) in its header, and
+window B is moved by it. The producer reads the finished vectors of the
+buffer that the tile names through VECTOR_DATA and chooses the base from
+the vectors of the blocks that the tile's in-picture addresses fall in.
+The reference model takes the median of vx and of vy over those blocks.
+The base must lie in the estimator's range (vx -32 to 31, vy -6 to 6,
+section 7.3).
 The MARGIN register holds the motion margin that the producer adds around
-window B (reset value 2). When the dispatcher loads a vector whose vx or vy
-magnitude exceeds the margin, it loads vx = vy = -128 instead, which lies
-outside every window, so those pixels fall back. A margin above 2 is
+the moved window (reset value 2).
+
+When the dispatcher loads a vector with \|vx - base_vx\| or \|vy -
+base_vy\| above the margin, it loads vx = vy = -128 instead. Because the
+base lies in the estimator's range, that vector lies outside every window,
+so every pixel of that block falls back. This applies
+to every vector that it loads, including the zero vectors of blocks outside
+the picture and of a tile under section 7.4. A tile whose blocks move by up
+to the margin about a common vector is therefore rendered with motion
+compensation at any speed within the vector range. A margin above 2 is
 rendered correctly, but the banks then no longer carry the rate of the
-specification.
+specification. With a zero base vector, only vectors of up to the margin
+are used.
 
 6.3 Fallback
 ------------
@@ -371,9 +398,9 @@ A tile whose header names the write buffer uses zero vectors for all its
 blocks, sets STATUS.zero_vectors and increments ZERO_TILES. A tile that
 names a buffer that holds no field (after a core reset, before the
 estimator has completed the fields that fill it) is treated the same way.
-The buffer is compared when the dispatcher fetches the tile's vectors,
-which is after the tile's header has been accepted and the slot's previous
-tile has been released (section 3.3).
+The buffer is compared when the dispatcher accepts the tile's header and
+starts to fetch its vectors, which can be before the slot's previous tile
+has been released (section 3.3).
 
 7.5 Output field phase
 ----------------------
@@ -507,10 +534,16 @@ After release              The stream ready outputs rise a few cycles after
 =========================  =====================================================
 
 After a core reset the tile and address producers restart at the first tile
-of a field, and the luma and reference producers restart at the first beat
-of a field (``luma_tuser`` and ``ref_tuser``). A producer that resumes in
-the middle of a tile leaves the tile and address streams out of step for
-every later tile.
+of a field. The luma and reference producers restart together, at the first
+beats of a matching pair of fields (``luma_tuser`` and ``ref_tuser``): input
+field m with reference field m-2, the previous field of the same parity.
+Beats that either stream offered before or during the reset are dropped,
+even where the estimator had already taken the other stream's first beat.
+Neither stream carries a field number, so the estimator cannot detect a
+producer that restarts at an unmatched pair, and would then compare every
+later field with one of the opposite parity. A producer that resumes in the
+middle of a tile leaves the tile and address streams out of step for every
+later tile.
 
 9.5 AHB reset alone
 -------------------

@@ -217,8 +217,8 @@ full. From then on loads and gathers take turns, a load in every other
 cycle. Plain load priority at half full, as first planned, lets the
 credits keep the queue half full for a whole tile, so that gathers wait for
 all of its beats and loading and gathering no longer overlap. The bank cycle
-model gives 0.68 pixels per cycle over the sequence with load priority and
-0.79 with turns (section 6.1). A gather that loses a cycle to a load
+model gives 0.655 pixels per cycle over the sequence with load priority and
+0.775 with turns (section 6.1). A gather that loses a cycle to a load
 lengthens its pair's latency, which the collector absorbs.
 
 The load queue has no ready. The dispatcher keeps one credit counter per
@@ -331,47 +331,62 @@ The table below gives the demand at P = 0.7. The columns b, G and bank
 demand are the plan's geometric estimate (random sub-pixel offsets, one
 extra word for chroma and alignment, even-aligned line pairs, best tile
 shape at each point). The last two columns come from the bank cycle model
-(model/bank_cycle_model.py): four lanes, a queue of 12, a credit loop of 8
-cycles, and the geometry of each pair from the model's own tile planner,
-with plain load priority at half full and with turns (section 4.4).
+(model/bank_cycle_model.py) at ``MULTIPLIERS`` = 6, with plain load
+priority at half full and with turns (section 4.4). The model follows the
+RTL cycle by cycle: four lanes, a queue of 12, a credit loop of 8 cycles,
+two request contexts per lane, 8 product cycles for a pair or a single, a
+source and an address stream that are always valid, and the geometry of
+each pair from the model's own tile planner.
 
 ========  =====  =========  ====  ===  ======  ==============  ==========
 Rotation  Zoom   Best tile  b     G    Demand  Load priority   Turns
 ========  =====  =========  ====  ===  ======  ==============  ==========
-0         1.00   24x19      0.73  4.0  0.86    0.670           0.854
-20        1.22   22x14      0.87  4.4  1.00    0.606           0.693
-30        1.33   24x13      0.83  4.6  0.98    0.612           0.695
-45        1.50   28x13      0.71  4.7  0.91    0.644           0.750
-60        1.67   32x15      0.54  4.7  0.79    0.705           0.831
-90        2.00   32x19      0.25  4.7  0.59    0.874           0.907
+0         1.00   24x19      0.73  4.0  0.86    0.667           0.853
+20        1.22   22x14      0.87  4.4  1.00    0.572           0.686
+30        1.33   24x13      0.83  4.6  0.98    0.580           0.689
+45        1.50   28x13      0.71  4.7  0.91    0.612           0.738
+60        1.67   32x15      0.54  4.7  0.79    0.673           0.812
+90        2.00   32x19      0.25  4.7  0.59    0.849           0.885
 ========  =====  =========  ====  ===  ======  ==============  ==========
 
 The model's planner finds slightly different tiles and figures (at 0
 degrees a 26x26 tile with b = 0.67 and G = 4.0, at 90 degrees G = 6.0,
 because a step of exactly a quarter field line makes every pair span three
-lines or none). Between 20 and 30 degrees the banks are at their limit and
-the lanes run at about 0.7 pixels per cycle. Over the whole sequence (0 to
-90 degrees in steps of 5, combined harmonically) the model gives 0.682 with
-load priority and 0.787 with turns, and 0.627 with a queue of only 4
-entries (DR-11's failing case). On the workload case of the testbench,
-whose sequence stops at 75 degrees because one 90-degree tile alone holds
-2,600 pixels, the model predicts 0.762 and the workload run measures 0.753
-pixels per cycle. The multipliers need 6 of the 11.4 cycles
-between a lane's pairs at 8 multipliers, so the banks, not the multipliers,
-set the rate from 6 multipliers up. The workload run of the top-level
-testbench prints ``FIGURE pixels_per_cycle``, which sign-off holds to at
-least 0.7.
+lines or none). Between 15 and 30 degrees the banks are full and the lanes
+run at 0.68 to 0.70 pixels per cycle. Over the whole sequence (0 to 90
+degrees in steps of 5, combined harmonically) the model gives 0.655 with
+load priority and 0.775 with turns, and 0.643 with turns and a queue of
+only 4 entries (DR-11's failing case). With the RTL's credit loop of 6
+cycles, turns give 0.776. On the workload case of the testbench, whose
+sequence stops at 75 degrees because one 90-degree tile alone holds 2,600
+pixels, the model predicts 0.752 and the workload run measures 0.752
+pixels per cycle.
+
+Up to 45 degrees the banks are busy in every cycle and 8 multipliers gain
+nothing. From 60 degrees the multipliers and the lane's request port are
+busy in 87 to 91% of cycles at 6 multipliers, which costs 2 to 3% against
+8 (0.812 against 0.838 at 60 degrees), where the rate is already above
+0.8. The workload run of the top-level testbench prints ``FIGURE
+pixels_per_cycle``, which sign-off holds to at least 0.7.
 
 6.2 Motion margin and fallback
 ------------------------------
 
-The producer adds a motion margin of at most 2 pixels and 2 field lines
-around field B's window, and writes the margin it uses to the MARGIN
-register. The dispatcher replaces a vector larger than the margin by one
-that lies outside every window. A pixel whose shifted neighborhood leaves
-field B's window falls back to intra-field interpolation from the current
-field's lines and is counted in the FALLBACK register. A margin of 2 is the
-largest that the banks carry at the stated rate (sampler design review, DR-1).
+The producer moves field B's window by a base vector for each tile, the
+median of the finished vectors of the tile's blocks, which it reads
+through the register slave and sends in the tile header. It adds a motion
+margin of at most 2 pixels and 2 field lines around the moved window, and
+writes the margin it uses to the MARGIN register. The dispatcher replaces a
+vector that differs from the base by more than the margin by one that lies
+outside every window. A pixel whose shifted neighborhood leaves field B's
+window falls back to intra-field interpolation from the current field's
+lines and is counted in the FALLBACK register. A margin of 2 is the
+largest that the banks carry at the stated rate (sampler design review,
+DR-1). The margin covers the spread of the vectors within a tile, and the
+base covers their common part, so a pan at any speed within the
+estimator's range keeps motion compensation (SR-1). Where the vectors of
+one tile spread by more than the margin, as at the edge of a moving object,
+the blocks that differ most fall back.
 
 6.3 Moves below the rate
 ------------------------
@@ -637,7 +652,8 @@ A core reset returns the datapath and the register file to their reset
 values, holds every stream port not ready and ``pix_valid`` low, and makes
 the slave answer with ERROR. An AHB reset returns only the slave to its
 reset state, and the core keeps running. After a core reset the tile and
-address producers restart at the first tile of a field (sampler design review, DR-9).
+address producers restart at the first tile of a field (sampler design review, DR-9),
+and the luma and reference producers at a matching pair of fields (SR-2).
 The full rules are stated in the sampler interface, section 9.
 
 11 Estimates to be confirmed

@@ -21,25 +21,45 @@ workload         rotating, zooming sequence, every pixel; prints
 spin30           30 degree spin at unity zoom, a measured limit (DR-15)
 core_reset       ``rst_n`` alone in mid-traffic, restart at a field (DR-9),
                  a read and a write in the first ``hclk`` cycles after
-                 the release
-ahb_reset        ``hresetn`` alone in mid-traffic and during a transfer
+                 the release, and ``rst_n`` between the first reference
+                 beat and the first luma beat, with both streams restarted
+                 at a matching pair of fields and every vector read back
+                 (SR-2)
+ahb_reset        ``hresetn`` alone in mid-traffic and during a transfer, and
+                 a write and a read whose address phase ends at the first
+                 ``hclk`` edge after the release (SR-3)
 handshake        register crossing after resets of one domain (DR-4), a
                  read and a write starting one ``hclk`` cycle before and
                  0 to 3 cycles after ``rst_n`` rises
 phase            output phase inside and outside the window (DR-5)
-motion           estimator on 270-line reference fields (DR-6, DR-14)
+motion           estimator on 270-line reference fields (DR-6, DR-14), then
+                 a pan of 8 samples per field over three fields, with tiles
+                 moved by their base vectors and one tile naming the buffer
+                 under write (SR-1)
 slow_address     tiles always valid against a slow address stream (DR-7)
 mixed_tiles      tiles of very different sizes back to back (DR-12)
-straddle         pairs across block boundaries and zoom 0.5 (DR-13)
+straddle         pairs across block boundaries and zoom 0.5 (DR-13), lone
+                 pixels on both sides of a block edge (SR-5), and 90 degrees
+                 at zoom 0.8, where no address pairs (SR-6)
 backpressure     ``pix_ready`` held low in stretches, every register
 vectors          random reference luma, vector read-back during dispatch
 ===============  ===========================================================
 
+Each pixel entry of a case carries the pixel's fallback flag. A run that
+reads FALLBACK with the pixel port quiet compares it with the flags of the
+pixels delivered since the counter was cleared, and phase and motion do so
+after every group. The bench's AHB master sees ``hready`` as a fabric
+multiplexer gives it: the sampler's ``hreadyout`` during the data phase of a
+transfer to the sampler, and otherwise, in reset too, the default slave's
+high level.
+
 The lane bench runs latency_90 and latency_20 (DR-2 and DR-3, every
 request's latency at most 18 cycles), mixed and mixed_fast (loads against
 gathers), reset, and noise and noise_fast (random words, tall windows and
-sums beside a rounding step). ``make lane-latency-8`` repeats the latency
-runs on a lane copy with 8 multipliers.
+sums beside a rounding step). The latency_90 case holds a second tile at
+90 degrees and zoom 0.8, whose addresses all travel alone (SR-6).
+``make lane-latency-8`` repeats the latency runs on a lane copy with 8
+multipliers.
 
 2 Own checks
 ============
@@ -126,7 +146,7 @@ top     22      reset synchronizer not          The mutated select is the one fe
                                                 free. The AHB instance alone would change
                                                 only the wait states of the first transfer
                                                 after ``hresetn``.
-top     106     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a context
+top     107     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a context
                 wait for its field A data       already wait for its field A data, and that
                                                 flag stays set until the context is freed
                                                 after its last round, so the added condition

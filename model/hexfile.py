@@ -50,8 +50,8 @@ def address(x, y, last=0, group_start=0):
     return (flags << 40) | (bits(x, 20) << 20) | bits(y, 20)
 
 
-def pixel(value, last=0):
-    return ((MARKER | last) << 32) | value
+def pixel(value, last=0, fallback=0):
+    return ((MARKER | (fallback << 1) | last) << 32) | value
 
 
 def luma(data, user=0, last=0):

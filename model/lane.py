@@ -47,6 +47,8 @@ class Header:
     vector_buffer: int
     parity: int
     tile_width: int
+    base_vx: int = 0
+    base_vy: int = 0
 
     def encode(self):
         fields = (
@@ -61,6 +63,8 @@ class Header:
             (64, 1, self.vector_buffer),
             (65, 1, self.parity),
             (66, 8, self.tile_width),
+            (74, 8, self.base_vx),
+            (82, 8, self.base_vy),
         )
         value = 0
         for low, bits, field in fields:
@@ -84,6 +88,8 @@ class Header:
             vector_buffer=take(64, 1),
             parity=take(65, 1),
             tile_width=take(66, 8),
+            base_vx=signed(take(74, 8), 8),
+            base_vy=signed(take(82, 8), 8),
         )
 
 

@@ -9,10 +9,12 @@ import numpy as np
 
 import hexfile
 from estimator import encode, estimate_field, luma_beats, reference_beats
-from lane import LOAD_BEAT, LOAD_HEADER, RELEASE, Lane, field_positions
+from lane import (LOAD_BEAT, LOAD_HEADER, RELEASE, SINGLE, Lane, chroma_of, field_positions,
+                  inside_picture, key_of, luma_of, signed)
 from picture import FIELD_LINES, WORDS, Picture
-from producer import Tile, Warp, best_shape, header_fits, make_header, plan_tile
-from sampler import BLOCK_COLUMNS, BLOCK_ROWS, VectorStore, dispatch_tile
+from producer import (Tile, Warp, base_vector, best_shape, header_fits, make_header, plan_tile,
+                      requests_of)
+from sampler import BLOCK_COLUMNS, BLOCK_ROWS, VectorStore, apply_margin, dispatch_tile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -91,6 +93,7 @@ class TopCase:
         self.blocks_per_field = BLOCK_ROWS * columns
 
     def group(self, tiles, grouped):
+        dispatches = []
         for number, tile in enumerate(tiles):
             start = int(grouped and number == 0)
             slot = self.tile_number % 2
@@ -98,6 +101,7 @@ class TopCase:
                                      self.tag, self.margin)
             self.tag = (self.tag + len(dispatch.requests)) % 32
             self.tile_number += 1
+            dispatches.append(dispatch)
 
             beats = [load for load in dispatch.loads if load[0] == LOAD_BEAT]
             header = [load for load in dispatch.loads if load[0] == LOAD_HEADER][0]
@@ -108,9 +112,11 @@ class TopCase:
                 last = int(index == len(tile.points) - 1)
                 self.streams["address"].append(
                     hexfile.address(x, y, last, group_start=int(start and index == 0)))
-            for index, value in enumerate(dispatch.pixels):
-                self.streams["pixel"].append(hexfile.pixel(value, int(index == len(dispatch.pixels) - 1)))
+            for index, (value, fallback) in enumerate(zip(dispatch.pixels, dispatch.fallbacks)):
+                last = int(index == len(dispatch.pixels) - 1)
+                self.streams["pixel"].append(hexfile.pixel(value, last, fallback))
             self.counts.add(dispatch, len(beats) + 1, len(tile.points))
+        return dispatches
 
     def expected_vectors(self, columns):
         for buffer in (0, 1):
@@ -168,6 +174,12 @@ def local_warp(angle, zoom, parity, source, origin=(0, 0)):
     """Warp that takes output pixel origin to the source point."""
     return Warp(angle, zoom, parity, source_centre=source,
                 output_centre=(origin[0], 2 * origin[1] + parity))
+
+
+def buffer_tile(store, angle, zoom, parity, source, width, height):
+    """Tile at the output origin that names buffer 1, with its base read from it."""
+    warp = local_warp(angle, zoom, parity, source)
+    return plan_tile(warp, 0, 0, width, height, vector_buffer=1, vectors=store.reader(1))
 
 
 def lane_vectors(seed):
@@ -243,7 +255,8 @@ def rounding_tile(picture, store, corner, parity, count, seed):
     span = 24 * 64
     points = [(int(corner[0] * 64 + rng.randint(span)), int(corner[1] * 64 + rng.randint(span)))
               for _ in range(12000)]
-    header = make_header(points, parity, 2, 1, 1)
+    base = base_vector(points, parity, store.reader(1))
+    header = make_header(points, parity, 2, 1, 1, base)
     if not header_fits(header):
         raise ValueError("rounding tile does not fit its windows")
     lane = Lane()
@@ -273,11 +286,12 @@ def check(name, counts, black=True, fallback=True):
 # Lane cases
 # ------------------------------------------------------------------------------
 
-def lane_latency(picture, name, angle, zoom, parity, source, width, height):
+def lane_latency(picture, name, angle, zoom, parity, source, width, height, second=None):
+    """One tile in slot 0 and optionally a second tile, given as the same arguments, in slot 1."""
     case = LaneCase(name, picture, lane_vectors(11))
-    warp = local_warp(angle, zoom, parity, source)
-    tile = plan_tile(warp, 0, 0, width, height, vector_buffer=1)
-    case.tile(tile, 0)
+    case.tile(buffer_tile(case.store, angle, zoom, parity, source, width, height), 0)
+    if second is not None:
+        case.tile(buffer_tile(case.store, *second), 1)
     case.write()
     return check(name, case.counts)
 
@@ -285,9 +299,9 @@ def lane_latency(picture, name, angle, zoom, parity, source, width, height):
 def lane_mixed(picture):
     case = LaneCase("lane_mixed", picture, lane_vectors(18))
     tiles = [
-        plan_tile(local_warp(45, 1.5, 0, (600.3, 1062.6)), 0, 0, 25, 14, vector_buffer=1),
-        plan_tile(local_warp(10, 1.0, 1, (2.1, 3.2)), 0, 0, 22, 12, vector_buffer=1),
-        plan_tile(local_warp(120, 1.8, 0, (1213.1, 401.9)), 0, 0, 30, 16, vector_buffer=1),
+        buffer_tile(case.store, 45, 1.5, 0, (600.3, 1062.6), 25, 14),
+        buffer_tile(case.store, 10, 1.0, 1, (2.1, 3.2), 22, 12),
+        buffer_tile(case.store, 120, 1.8, 0, (1213.1, 401.9), 30, 16),
     ]
 
     # Slot 0 is reloaded only after its release; the bench orders by that
@@ -305,12 +319,12 @@ def lane_noise():
     """Random words, so every product bit can reach a rounding, in tall windows."""
     case = LaneCase("lane_noise", NoisePicture(7), lane_vectors(23))
     tiles = [
-        plan_tile(local_warp(25, 1.0, 0, (700.3, 300.6)), 0, 0, 4, 30, vector_buffer=1),
-        plan_tile(local_warp(-30, 1.2, 1, (1500.1, 800.2)), 0, 0, 4, 30, vector_buffer=1),
-        plan_tile(local_warp(20, 1.22, 0, (1000.2, 200.3)), 0, 0, 6, 30, vector_buffer=1),
-        plan_tile(local_warp(90, 2.0, 1, (300.7, 500.1)), 0, 0, 24, 20, vector_buffer=1),
-        plan_tile(local_warp(8, 1.0, 0, (1912.5, 600.3)), 0, 0, 20, 26, vector_buffer=1),
-        plan_tile(local_warp(-65, 1.6, 1, (80.4, 1000.6)), 0, 0, 20, 16, vector_buffer=1),
+        buffer_tile(case.store, 25, 1.0, 0, (700.3, 300.6), 4, 30),
+        buffer_tile(case.store, -30, 1.2, 1, (1500.1, 800.2), 4, 30),
+        buffer_tile(case.store, 20, 1.22, 0, (1000.2, 200.3), 6, 30),
+        buffer_tile(case.store, 90, 2.0, 1, (300.7, 500.1), 24, 20),
+        buffer_tile(case.store, 8, 1.0, 0, (1912.5, 600.3), 20, 26),
+        buffer_tile(case.store, -65, 1.6, 1, (80.4, 1000.6), 20, 16),
     ]
     tiles.append(rounding_tile(case.picture, case.store, (900, 400), 0, 40, 29))
     tiles.append(rounding_tile(case.picture, case.store, (1300, 240), 1, 40, 31))
@@ -342,7 +356,8 @@ def workload(picture):
     for number, (angle, count, source) in enumerate(WORKLOAD_POINTS):
         warp = local_warp(angle, throughput_zoom(angle), number % 2, source)
         width, height = best_shape(warp, (0, 0))
-        tiles = [plan_tile(warp, index * width, 0, width, height) for index in range(count)]
+        tiles = [plan_tile(warp, index * width, 0, width, height, vectors=case.store.reader(0))
+                 for index in range(count)]
         case.group(tiles, grouped=False)
     case.write()
     return check("workload", case.counts, fallback=False)
@@ -353,7 +368,7 @@ def spin30(picture):
     case.set(MARGIN_OFFSET, 2)
     warp = local_warp(30, 1.0, 0, (1100.3, 600.6))
     width, height = best_shape(warp, (0, 0))
-    tiles = [plan_tile(warp, column * width, row * height, width, height)
+    tiles = [plan_tile(warp, column * width, row * height, width, height, vectors=case.store.reader(0))
              for row in range(2) for column in range(5)]
     case.group(tiles, grouped=False)
     case.write()
@@ -370,7 +385,7 @@ def mixed_tiles(picture):
     tiles = []
     u0 = -40
     for width, height, margin in shapes:
-        tiles.append(plan_tile(warp, u0, -3, width, height, margin))
+        tiles.append(plan_tile(warp, u0, -3, width, height, margin, vectors=case.store.reader(0)))
         u0 += width + 1
     case.group(tiles, grouped=False)
     case.write()
@@ -404,20 +419,39 @@ def straddle(picture):
     reference = texture(31, 270, 8 * columns)
     current = moved(reference, [(1, 0), (0, -1), (-1, 1), (3, 0), (0, 0), (2, 2)], 0)
     case.field(current, reference, columns)
+    vectors = case.store.reader(0)
+
+    def plan(angle, zoom, parity, source, width, height):
+        warp = local_warp(angle, zoom, parity, source)
+        return plan_tile(warp, 0, 0, width, height, vector_buffer=0, vectors=vectors)
 
     # Pairs meet block edges at odd source x; zoom 0.5 gives singles only
     tiles = [
-        plan_tile(local_warp(0, 1.0, 0, (1.3, 20.2)), 0, 0, 24, 14, vector_buffer=0),
-        plan_tile(local_warp(0, 1.0, 1, (47.4, 25.6)), 0, 0, 24, 14, vector_buffer=0),
-        plan_tile(local_warp(5, 1.0, 0, (97.1, 300.3)), 0, 0, 24, 12, vector_buffer=0),
-        plan_tile(local_warp(0, 0.5, 1, (60.2, 500.7)), 0, 0, 12, 6, vector_buffer=0),
-        plan_tile(local_warp(15, 0.5, 0, (-6.6, 700.1)), 0, 0, 12, 6, vector_buffer=0),
-        plan_tile(local_warp(30, 0.5, 1, (120.7, 1060.4)), 0, 0, 12, 6, vector_buffer=0),
+        plan(0, 1.0, 0, (1.3, 20.2), 22, 14),
+        plan(0, 1.0, 1, (47.4, 25.6), 24, 14),
+        plan(5, 1.0, 0, (97.1, 300.3), 22, 12),
+        plan(0, 0.5, 1, (60.2, 500.7), 12, 6),
+        plan(15, 0.5, 0, (-6.6, 700.1), 12, 6),
+        plan(30, 0.5, 1, (120.7, 1060.4), 12, 6),
+
+        # Blocks 3 and 4 set the base, and block 2 lies 4 samples from it
+        plan(0, 1.0, 0, (45.3, 226.4), 20, 6),
     ]
-    case.group(tiles, grouped=True)
+
+    # Columns 14 and 15 straddle blocks 0 and 1, then blocks 4 and 5
+    lone = [plan(0, 1.0, 0, (1.5, 150.2), 20, 6), plan(0, 1.0, 0, (65.5, 406.6), 20, 6)]
+
+    # Rows 1.25 frame lines apart at 90 degrees and zoom 0.8
+    steep = [plan(90, 0.8, 1, (150.3, 620.7), 40, 10)]
+
+    dispatches = case.group(tiles + lone + steep, grouped=True)
     case.expected_vectors(columns)
     case.write()
-    return check("straddle", case.counts)
+    passed = check("straddle", case.counts)
+    for number, tile in enumerate(lone):
+        passed &= check_lone_chroma(picture, case.store, tile, dispatches[len(tiles) + number])
+    passed &= check_unpaired(picture, case.store, steep[0], dispatches[-1])
+    return passed
 
 
 def vectors(picture):
@@ -441,7 +475,7 @@ def vectors(picture):
         top_line = 16 * (3 * number + 1) + 11
         source = (20.3 + 19 * (number % 7), 2 * top_line + parity + 0.4)
         warp = Warp(5 * (number % 3) - 5, 1.0, parity, source_centre=source, output_centre=(0, parity))
-        tiles.append(plan_tile(warp, 0, 0, 10, 30, vector_buffer=0))
+        tiles.append(plan_tile(warp, 0, 0, 10, 30, vector_buffer=0, vectors=case.store.reader(0)))
     case.group(tiles, grouped=True)
     case.expected_vectors(columns)
     case.write()
@@ -463,19 +497,179 @@ def phase(picture):
         tiles = [
             plan_tile(local_warp(10 * field_number, 1.2, field_number % 2,
                                  (40.3 + 9 * field_number, 150.2 * field_number)),
-                      0, 0, 24, 12, vector_buffer=buffer),
+                      0, 0, 24, 12, vector_buffer=buffer, vectors=case.store.reader(buffer)),
             plan_tile(local_warp(-20, 0.9, 1 - field_number % 2, (130.6, 90.5 + 200 * field_number)),
-                      0, 0, 20, 10, vector_buffer=buffer),
+                      0, 0, 20, 10, vector_buffer=buffer, vectors=case.store.reader(buffer)),
         ]
         case.group(tiles, grouped=True)
 
     # Fifth group names the buffer under write
     buffer = case.store.write_buffer
-    tiles = [plan_tile(local_warp(0, 1.0, 0, (-3.4, 402.2)), 0, 0, 24, 12, vector_buffer=buffer)]
+    tiles = [plan_tile(local_warp(0, 1.0, 0, (-3.4, 402.2)), 0, 0, 24, 12, vector_buffer=buffer,
+                       vectors=case.store.reader(buffer))]
     case.group(tiles, grouped=True)
     case.expected_vectors(columns)
     case.write()
     return check("phase", case.counts)
+
+
+def pan():
+    """Luma and source fields panning left by 8 samples per field, so vx = 8."""
+    columns = 12
+    step = 4
+    picture = Picture(seed=3, shift=(2 * step, 0))
+    case = TopCase("pan", picture)
+    case.set(COLUMNS_OFFSET, columns)
+    canvas = texture(61, 270, 8 * columns + 4 * step + 8)
+
+    # The first tile covers the top left blocks, which settle last. The
+    # right column's vectors keep a vertical error of up to 2 lines.
+    sources = [[(85.3, 20.2)], [(70.6, 500.4)],
+               [(11.2, 90.7), (60.5, 610.3), (-5.3, 820.6), (165.4, 300.6)]]
+    fallbacks = []
+    for field_number, group in enumerate(sources, start=1):
+        start = step * (field_number + 1)
+        current = canvas[:, start:start + 8 * columns]
+        reference = canvas[:, start - 2 * step:start - 2 * step + 8 * columns]
+        case.field(current, reference, columns)
+        buffer = case.store.other()
+        vectors = case.store.reader(buffer)
+        tiles = [plan_tile(local_warp(0, 1.0, 0, source), 0, 0, 22, 14, vector_buffer=buffer, vectors=vectors)
+                 for source in group]
+        dispatches = case.group(tiles, grouped=True)
+        fallbacks.append(report_group(f"pan field {field_number}", tiles, dispatches, case.store, buffer))
+
+    # Unsettled blocks fall back, and once settled no pixel does
+    passed = fallbacks[0] > 0 and fallbacks[-1] == 0
+
+    # The buffer under write still holds field 2, so the base stays (8, 0)
+    # and every zero vector is replaced
+    buffer = case.store.write_buffer
+    tiles = [plan_tile(local_warp(0, 1.0, 0, (40.7, 200.3)), 0, 0, 24, 14, vector_buffer=buffer,
+                       vectors=case.store.reader(buffer))]
+    dispatches = case.group(tiles, grouped=True)
+    report_group("pan under write", tiles, dispatches, case.store, buffer)
+    case.write()
+    return check("pan", case.counts, black=True, fallback=True) and passed
+
+
+# ------------------------------------------------------------------------------
+# Directed checks
+# ------------------------------------------------------------------------------
+
+def loaded_vector(store, header, x, y, margin=2):
+    """The vector of a pixel's block as the dispatcher loads it."""
+    block = (x >> 10, (y - 64 * header.parity) >> 11)
+    vector = store.vector(header.vector_buffer, *block) if store.usable(header.vector_buffer) else 0
+    return apply_margin(vector, margin, (header.base_vx, header.base_vy))
+
+
+def interface_pixel(picture, header, vector, x, y, red):
+    """Y, C and K of one pixel computed from the source fields by the interface's formulas."""
+    parity_a = header.parity
+    parity_b = 1 - parity_a
+    vx = signed(vector, 8)
+    vy = signed(vector >> 8, 8)
+
+    def horizontal(parity, line, x_q):
+        xi, fx, m, fc = x_q >> 6, x_q & 63, x_q >> 7, (x_q >> 1) & 63
+        first = picture.word(parity, line, xi >> 1)
+        second = picture.word(parity, line, (xi + 1) >> 1)
+        c0 = chroma_of(picture.word(parity, line, m), red)
+        c1 = chroma_of(picture.word(parity, line, m + 1), red)
+        y0, y1 = luma_of(first, xi), luma_of(second, xi + 1)
+        k0, k1 = key_of(first, xi), key_of(second, xi + 1)
+        return 64 * y0 + fx * (y1 - y0), 64 * c0 + fc * (c1 - c0), 64 * k0 + fx * (k1 - k0)
+
+    y_a = y - 64 * parity_a
+    k_a, f_a = y_a >> 7, (y_a >> 1) & 63
+    x_b = x + 64 * vx
+    y_b = y + 128 * vy - 64 * parity_b
+    k_b, f_b = y_b >> 7, (y_b >> 1) & 63
+    m_b = x_b >> 7
+    inside = (header.b_word <= m_b and m_b + 1 < header.b_word + header.b_width
+              and 2 * header.b_pair <= k_b and k_b + 1 < 2 * (header.b_pair + header.b_height))
+    taps = [(parity_a, k_a, x), (parity_a, k_a + 1, x)]
+    if inside:
+        weights = [64 - f_a, f_a, 64 - f_b, f_b]
+        taps += [(parity_b, k_b, x_b), (parity_b, k_b + 1, x_b)]
+    else:
+        weights = [128 - 2 * f_a, 2 * f_a]
+    sums = [4096, 4096, 4096]
+    for weight, tap in zip(weights, taps):
+        for component, value in enumerate(horizontal(*tap)):
+            sums[component] += weight * value
+    luma, chroma, key = (min(max(total >> 13, 0), 1023) for total in sums)
+    return (key << 20) | (chroma << 10) | luma
+
+
+def check_lone_chroma(picture, store, tile, dispatch, columns=(14, 15)):
+    """Both pixels travel alone and take C at their own position with their own vector."""
+    header = tile.header
+    requests = requests_of(tile.points, header.tile_width, header.parity)
+    alone = {index for kind, _, index, count in requests if kind == SINGLE}
+    rows = len(tile.points) // header.tile_width
+    wrong = 0
+    moved_chroma = 0
+    vectors = set()
+    for row in range(rows):
+        for column in columns:
+            index = row * header.tile_width + column
+            x, y = tile.points[index]
+            vector = loaded_vector(store, header, x, y)
+            vectors.add(vector)
+            expected = interface_pixel(picture, header, vector, x, y, column % 2)
+            if index not in alone or dispatch.pixels[index] != expected:
+                wrong += 1
+        even = row * header.tile_width + columns[0]
+        odd = even + 1
+        as_pair = interface_pixel(picture, header, loaded_vector(store, header, *tile.points[even]),
+                                  *tile.points[even], 1)
+        moved_chroma += ((as_pair >> 10) & 1023) != ((dispatch.pixels[odd] >> 10) & 1023)
+    x14 = tile.points[columns[0]][0] / 64
+    print(f"{'  lone chroma':16s} x {x14:.1f} and {x14 + 1:.1f}, vectors {sorted(f'{v:04x}' for v in vectors)}, "
+          f"{rows} rows, {wrong} differ from the interface, Cr at the even position would differ in {moved_chroma}")
+    return wrong == 0
+
+
+def check_unpaired(picture, store, tile, dispatch):
+    """No pair at a vertical step of 1.25 frame lines, and pairing would move Cr."""
+    header = tile.header
+    requests = requests_of(tile.points, header.tile_width, header.parity)
+    pairs = sum(1 for kind, _, _, count in requests if count == 2)
+    steps = {tile.points[i + 1][1] - tile.points[i][1] for i in range(len(tile.points) - 1)
+             if (i + 1) % header.tile_width}
+    moved_chroma = 0
+    odd_pixels = 0
+    for index in range(1, len(tile.points), 2):
+        if index % header.tile_width == 0:
+            continue
+        even = tile.points[index - 1]
+        vector = loaded_vector(store, header, *even)
+        as_pair = interface_pixel(picture, header, vector, *even, 1)
+        odd_pixels += 1
+        moved_chroma += ((as_pair >> 10) & 1023) != ((dispatch.pixels[index] >> 10) & 1023)
+    print(f"{'  steep':16s} y steps {sorted(steps)}, {pairs} pairs, Cr at the even position would differ "
+          f"in {moved_chroma} of {odd_pixels} odd pixels")
+    return pairs == 0
+
+
+def report_group(name, tiles, dispatches, store, buffer):
+    """Prints the bases and vectors of a group and returns its fallback count."""
+    bases = sorted({(tile.header.base_vx, tile.header.base_vy) for tile in tiles})
+    fallbacks = sum(sum(dispatch.fallbacks) for dispatch in dispatches)
+    pixels = sum(len(dispatch.pixels) for dispatch in dispatches)
+    blocks = set()
+    for tile in tiles:
+        for x, y in tile.points:
+            if inside_picture(x, y):
+                blocks.add((x >> 10, (y - 64 * tile.header.parity) >> 11))
+    moves = [(signed(store.vector(buffer, *block), 8), signed(store.vector(buffer, *block) >> 8, 8))
+             for block in blocks]
+    exact = sum(1 for move in moves if move == (8, 0))
+    print(f"{'  ' + name:16s} bases {bases}, blocks at (8, 0) {exact} of {len(blocks)}, "
+          f"fallback {fallbacks} of {pixels}")
+    return fallbacks
 
 
 # ------------------------------------------------------------------------------
@@ -485,8 +679,9 @@ def phase(picture):
 def main():
     picture = Picture(seed=1)
     results = [
-        lane_latency(picture, "lane_latency_90", 90, 2.0, 0, (20.3, 24.6), 33, 24),
-        lane_latency(picture, "lane_latency_20", 20, 1.22, 1, (1905.2, 700.7), 23, 13),
+        lane_latency(picture, "lane_latency_90", 90, 2.0, 0, (20.3, 24.6), 33, 24,
+                     second=(90, 0.8, 1, (640.3, 300.7), 40, 10)),
+        lane_latency(picture, "lane_latency_20", 20, 1.22, 1, (1905.2, 800.7), 23, 13),
         lane_mixed(picture),
         lane_noise(),
         workload(picture),
@@ -496,9 +691,10 @@ def main():
         motion(),
         phase(picture),
         vectors(picture),
+        pan(),
     ]
     if not all(results):
-        print("make_cases: a case lacks a required kind of request")
+        print("make_cases: a case lacks a required kind of request or fails its directed check")
         return 1
     return 0
 

@@ -38,7 +38,7 @@ def key_shape(x, y):
 class Picture:
     """Source frame held as two fields of 10-bit Y, Cb, Cr and key."""
 
-    def __init__(self, seed=1):
+    def __init__(self, seed=1, shift=(FIELD_SHIFT_X, FIELD_SHIFT_Y)):
         rng = np.random.RandomState(seed)
         pad = 16
         rows = HEIGHT + 2 * pad
@@ -56,8 +56,8 @@ class Picture:
         self.cb = np.zeros((2, FIELD_LINES, WORDS), dtype=np.int64)
         self.cr = np.zeros((2, FIELD_LINES, WORDS), dtype=np.int64)
         for parity in (0, 1):
-            shift_x = FIELD_SHIFT_X * parity
-            shift_y = FIELD_SHIFT_Y * parity
+            shift_x = shift[0] * parity
+            shift_y = shift[1] * parity
             lines = pad + parity - shift_y + 2 * np.arange(FIELD_LINES)
             samples = slice(pad - shift_x, pad - shift_x + WIDTH)
             pairs = slice(pad - shift_x, pad - shift_x + WIDTH, 2)

@@ -56,11 +56,12 @@ class Warp:
 # Windows
 # ------------------------------------------------------------------------------
 
-def window_span(low_word, high_word, low_line, high_line, margin):
-    """Word and line-pair ranges of field A and of field B with the margin."""
+def window_span(low_word, high_word, low_line, high_line, margin, base=(0, 0)):
+    """Word and line-pair ranges of field A, and of field B moved by the base and widened by the margin."""
+    base_x, base_y = base
     a = (low_word, high_word, low_line >> 1, high_line >> 1)
-    b = ((2 * low_word - margin) >> 1, (2 * high_word + 1 + margin) >> 1,
-         (low_line - margin) >> 1, (high_line + margin) >> 1)
+    b = ((2 * low_word + base_x - margin) >> 1, (2 * high_word + 1 + base_x + margin) >> 1,
+         (low_line + base_y - margin) >> 1, (high_line + base_y + margin) >> 1)
     return a, b
 
 
@@ -74,16 +75,50 @@ def footprint(points, parity):
     return min(words), max(words) + 1, min(lines), max(lines) + 1
 
 
-def make_header(points, parity, margin, vector_buffer, tile_width):
+def make_header(points, parity, margin, vector_buffer, tile_width, base=(0, 0)):
     span = footprint(points, parity)
     if span is None:
         span = (0, 1, 0, 1)
-    a, b = window_span(*span, margin)
+    a, b = window_span(*span, margin, base)
     return Header(
         a_word=a[0], a_width=a[1] - a[0] + 1, a_pair=a[2], a_height=a[3] - a[2] + 1,
         b_word=b[0], b_width=b[1] - b[0] + 1, b_pair=b[2], b_height=b[3] - b[2] + 1,
         vector_buffer=vector_buffer, parity=parity, tile_width=tile_width,
+        base_vx=base[0], base_vy=base[1],
     )
+
+
+# ------------------------------------------------------------------------------
+# Base vector
+# ------------------------------------------------------------------------------
+
+def median(values):
+    """Middle value, or the mean of the two middle values truncated toward zero."""
+    ordered = sorted(values)
+    half = len(ordered) // 2
+    if len(ordered) % 2:
+        return ordered[half]
+    total = ordered[half - 1] + ordered[half]
+    return total // 2 if total >= 0 else -((-total) // 2)
+
+
+def base_vector(points, parity, vectors):
+    """Median vx and vy over the blocks that the in-picture points fall in.
+
+    vectors maps a block to its (vx, vy) as read back from the buffer that
+    the tile names, or is None when that buffer holds no field, which gives
+    a zero base. Each block counts once, however many points fall in it.
+    """
+    if vectors is None:
+        return 0, 0
+    blocks = sorted({block_of(x, y, parity) for x, y in points if inside_picture(x, y)})
+    if not blocks:
+        return 0, 0
+    read = [vectors(block) for block in blocks]
+    base = median([vx for vx, _ in read]), median([vy for _, vy in read])
+    if not (-32 <= base[0] <= 31 and -6 <= base[1] <= 6):
+        raise ValueError(f"base {base} outside the estimator's range")
+    return base
 
 
 def header_fits(header):
@@ -159,11 +194,12 @@ def tile_points(warp, u0, v0, width, height):
     return [warp.address(u0 + i, v0 + j) for j in range(height) for i in range(width)]
 
 
-def plan_tile(warp, u0, v0, width, height, margin=2, vector_buffer=0):
+def plan_tile(warp, u0, v0, width, height, margin=2, vector_buffer=0, vectors=None):
     """A tile of the given shape, shrunk in height until both windows fit."""
     while height >= 1:
         points = tile_points(warp, u0, v0, width, height)
-        header = make_header(points, warp.parity, margin, vector_buffer, width)
+        base = base_vector(points, warp.parity, vectors)
+        header = make_header(points, warp.parity, margin, vector_buffer, width, base)
         if header_fits(header):
             return Tile(header, points)
         height -= 1

@@ -42,11 +42,29 @@ class VectorStore:
             return 0
         return self.buffers[buffer][BLOCK_COLUMNS * row + column]
 
+    def reader(self, buffer):
+        """Block to (vx, vy) as VECTOR_DATA returns it, None without a field.
 
-def apply_margin(vector, margin):
+        A buffer under write still returns what it holds, which in the model
+        is the whole field last written to it.
+        """
+        if not self.holds_field[buffer]:
+            return None
+
+        def read(block):
+            vector = self.vector(buffer, *block)
+            if vector is None:
+                raise ValueError(f"block {block} read back but never written")
+            return signed(vector, 8), signed(vector >> 8, 8)
+
+        return read
+
+
+def apply_margin(vector, margin, base=(0, 0)):
     vx = signed(vector, 8)
     vy = signed(vector >> 8, 8)
-    return FAR_VECTOR if abs(vx) > margin or abs(vy) > margin else vector
+    far = abs(vx - base[0]) > margin or abs(vy - base[1]) > margin
+    return FAR_VECTOR if far else vector
 
 
 # ------------------------------------------------------------------------------
@@ -61,13 +79,19 @@ class Dispatch:
     requests: list = field(default_factory=list)
     results: list = field(default_factory=list)
     pixels: list = field(default_factory=list)
+    fallbacks: list = field(default_factory=list)
     zero_vectors: bool = False
     counts: dict = field(default_factory=dict)
 
 
 def vector_table(header, store, margin, used_blocks):
-    """Sixteen vectors of the blocks under window A, as the lane receives them."""
+    """Sixteen vectors of the blocks under window A, as the lane receives them.
+
+    The margin test against the base applies to every entry, the zero
+    vectors of blocks outside the picture and of a zero-vector tile too.
+    """
     zero = not store.usable(header.vector_buffer)
+    base = (header.base_vx, header.base_vy)
     left = header.a_word >> 3
     top = header.a_pair >> 3
     table = []
@@ -81,7 +105,7 @@ def vector_table(header, store, margin, used_blocks):
                 if block in used_blocks:
                     raise ValueError(f"block {block} used but never written")
                 vector = 0
-            table.append(apply_margin(vector, margin))
+            table.append(apply_margin(vector, margin, base))
     return table, zero
 
 
@@ -121,8 +145,11 @@ def dispatch_tile(picture, tile, store, slot, lane, first_tag, margin=2):
         out.requests.append((kind, odd, slot, tag, x0, y0, x1, y1))
         out.results.append((tag,) + result)
         out.pixels.append(result[0])
+        out.fallbacks.append(result[2])
         if count == 2:
+            check_pair_lines(header, lane.vector_for(slot, x0, y0), tile.points[index:index + 2])
             out.pixels.append(result[1])
+            out.fallbacks.append(result[3])
             counts["pairs"] += 1
         elif kind == BLACK:
             counts["blacks"] += 1
@@ -133,6 +160,17 @@ def dispatch_tile(picture, tile, store, slot, lane, first_tag, margin=2):
         tag = (tag + 1) % 32
     out.counts = counts
     return out
+
+
+def check_pair_lines(header, vector, points):
+    """A pair may span three lines in one field only, so it needs at most six gathers."""
+    offsets = (-64 * header.parity, 128 * signed(vector >> 8, 8) - 64 * (1 - header.parity))
+    spans = []
+    for offset in offsets:
+        lines = {(y + offset) >> 7 for _, y in points}
+        spans.append(max(lines) - min(lines) + 2)
+    if min(spans) > 2:
+        raise ValueError(f"pair {points} spans three lines in both fields")
 
 
 def release(slot, tag=0):

@@ -60,6 +60,8 @@ module sampler_dispatcher_load #(
   state_t            state;
   logic              slot;
   logic [73:0]       header;
+  logic signed [7:0] base_vx;
+  logic signed [7:0] base_vy;
   logic [1:0][3:0]   released;
   logic [3:0][3:0]   credit;
   logic              credit_ready;
@@ -122,15 +124,19 @@ module sampler_dispatcher_load #(
       logic [15:0]       vector;
       logic signed [7:0] vx;
       logic signed [7:0] vy;
+      logic signed [8:0] dx;
+      logic signed [8:0] dy;
       logic signed [3:0] limit;
       vector = picked[16*block +: 16];
-      if (!column_valid[block] || !row_valid[response_index[2:1]]) begin
+      if (zero_tile || !column_valid[block] || !row_valid[response_index[2:1]]) begin
         vector = '0;
       end
       vx    = vector[7:0];
       vy    = vector[15:8];
+      dx    = vx - base_vx;
+      dy    = vy - base_vy;
       limit = {1'b0, margin};
-      if (vx > 8'(limit) || vx < -8'(limit) || vy > 8'(limit) || vy < -8'(limit)) begin
+      if (dx > 9'(limit) || dx < -9'(limit) || dy > 9'(limit) || dy < -9'(limit)) begin
         vector = 16'h8080;
       end
       row_vectors[16*block +: 16] = vector;
@@ -188,7 +194,9 @@ module sampler_dispatcher_load #(
   );
 
   always_ff @(posedge header_clk) begin
-    header <= tile_data[73:0];
+    header  <= tile_data[73:0];
+    base_vx <= tile_data[81:74];
+    base_vy <= tile_data[89:82];
   end
 
   sampler_clock_gate u_low_word_gate (
@@ -202,10 +210,13 @@ module sampler_dispatcher_load #(
     low_word <= vector_data;
   end
 
+  // A zero tile fills its table in the cycle after the header, once the base
+  // is registered, so that its zero vectors pass the same margin test. The
+  // first vector entry leaves two cycles after the header at the earliest.
   for (genvar row = 0; row < 4; row++) begin : g_table
     sampler_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((header_seen && header_zero) || (vector_data_valid && response_index == 3'(2 * row + 1))),
+      .enable      (zero_tile || (vector_data_valid && response_index == 3'(2 * row + 1))),
       .test_enable (scan_en),
       .gated_clk   (table_clk[row])
     );
@@ -213,7 +224,7 @@ module sampler_dispatcher_load #(
     logic [63:0] vectors;
 
     always_ff @(posedge table_clk[row]) begin
-      vectors <= header_seen ? '0 : row_vectors;
+      vectors <= row_vectors;
     end
 
     assign table_row[row] = vectors;

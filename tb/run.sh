@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-bench=${1:?usage: [MULTIPLIERS=N] tb/run.sh top|lane [all|TEST...]}
+bench=${1:?usage: [MULTIPLIERS=N] [RTL_DIR=DIR] [BUILD_DIR=DIR] tb/run.sh top|lane [all|TEST...]}
 shift
 threads=${THREADS:-3}
 period_ns=9.62
@@ -22,12 +22,12 @@ case $bench in
   top)
     top=sampler_tb
     runs="workload spin30 core_reset ahb_reset handshake phase motion slow_address mixed_tiles straddle backpressure vectors"
-    folder=build/bench/top
+    folder=${BUILD_DIR:-build/bench}/top
     ;;
   lane)
     top=sampler_lane_tb
     runs="latency_90 latency_20 mixed mixed_fast reset noise noise_fast"
-    folder=build/bench/lane
+    folder=${BUILD_DIR:-build/bench}/lane
     ;;
   *)
     echo "unknown bench $bench" >&2
@@ -45,7 +45,8 @@ fi
 # ============================================================================
 
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=(rtl/*.sv)
+rtl_dir=${RTL_DIR:-rtl}
+rtl=("$rtl_dir"/*.sv)
 
 # Another multiplier count
 # The bench never overrides a parameter, so the lane is built from a copy
@@ -54,8 +55,8 @@ if [ -n "${MULTIPLIERS:-}" ]; then
   folder=${folder}_m$MULTIPLIERS
   mkdir -p "$folder"
   sed "s/parameter int MULTIPLIERS *= *[0-9]*/parameter int MULTIPLIERS      = $MULTIPLIERS/" \
-    rtl/sampler_lane.sv > "$folder/sampler_lane.sv"
-  rtl=("${rtl[@]/rtl\/sampler_lane.sv/$folder/sampler_lane.sv}")
+    "$rtl_dir/sampler_lane.sv" > "$folder/sampler_lane.sv"
+  rtl=("${rtl[@]/$rtl_dir\/sampler_lane.sv/$folder/sampler_lane.sv}")
 fi
 
 sources=("${rtl[@]}"

@@ -115,7 +115,6 @@ module sampler_tb;
   logic [43:0]  scan_in;
   logic [43:0]  scan_out;
 
-  assign hready    = hreadyout;
   assign scan_en   = 1'b0;
   assign test_mode = 1'b0;
   assign scan_in   = '0;
@@ -166,6 +165,25 @@ module sampler_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+
+  // ==========================================================================
+  // AHB-Lite hready
+  // ==========================================================================
+
+  // The fabric's multiplexer gives the sampler's hreadyout only in the data
+  // phase of a transfer to the sampler. Otherwise, and in reset, the default
+  // slave holds hready high, so the first address phase after hresetn is
+  // taken whatever the sampler drives.
+  logic data_phase_selected = 1'b0;
+
+  always @(posedge hclk or negedge hresetn) begin : hready_multiplexer
+    if (!hresetn)
+      data_phase_selected <= 1'b0;
+    else if (hready)
+      data_phase_selected <= hsel;
+  end
+
+  assign hready = data_phase_selected ? hreadyout : 1'b1;
 
   // ==========================================================================
   // Cycle counter
@@ -256,6 +274,9 @@ module sampler_tb;
 
     case_name = name;
     folder = {"tests/cases/", name, "/"};
+
+    // A tile offer made for the previous case must not leak into this one
+    group_allowed = 0;
 
     for (int i = 0; i < TILE_DEPTH; i++) tile_entry[i] = '0;
     for (int i = 0; i < ADDRESS_DEPTH; i++) address_entry[i] = '0;
@@ -362,6 +383,7 @@ module sampler_tb;
 
   // Holding the producers restarts them at their first entries.
   bit stream_hold;
+  bit luma_hold;
   int group_allowed;
   int tile_gap_percent;
   int address_gap_percent;
@@ -383,7 +405,7 @@ module sampler_tb;
 
   assign tile_tvalid = tile_offer && !stream_hold;
   assign addr_valid  = address_offer && !stream_hold;
-  assign luma_tvalid = luma_offer && !stream_hold;
+  assign luma_tvalid = luma_offer && !stream_hold && !luma_hold;
   assign ref_tvalid  = ref_offer && !stream_hold;
 
   function automatic bit chance(input int percent);
@@ -515,6 +537,7 @@ module sampler_tb;
   int      ready_low_left = 0;
   int      pixel_next = 0;
   int      pixel_total = 0;
+  int      fallback_total = 0;
   longint  last_pixel_cycle = 0;
   bit      judge;
 
@@ -549,6 +572,7 @@ module sampler_tb;
         fail($sformatf("pixel %0d delivered beyond the %0d of the case", pixel_next, pixel_count));
       end else begin
         expected = pixel_entry[pixel_next];
+        fallback_total <= fallback_total + int'(expected[33]);
         if (pix_y !== expected[9:0] || pix_c !== expected[19:10] || pix_key !== expected[29:20] ||
             pix_last !== expected[32])
           fail($sformatf("pixel %0d: got Y %0d C %0d K %0d last %0b, expected Y %0d C %0d K %0d last %0b (address x %0d y %0d)",
@@ -611,6 +635,7 @@ module sampler_tb;
   // ==========================================================================
 
   int ahb_last_waits;
+  int ahb_address_waits;
   int ahb_transfers;
 
   task automatic ahb_idle();
@@ -648,6 +673,7 @@ module sampler_tb;
         return;
       end
     end
+    ahb_address_waits = waits;
 
     #0.1;
     ahb_idle();
@@ -679,9 +705,9 @@ module sampler_tb;
   logic error_started = 1'b0;
 
   always @(posedge hclk) begin : ahb_protocol
-    if (hresetn && hready === 1'b1 && hresp === 1'b1 && !error_started)
+    if (hresetn && data_phase_selected && hready === 1'b1 && hresp === 1'b1 && !error_started)
       fail("ERROR response without its first cycle");
-    error_started <= hresetn && hready === 1'b0 && hresp === 1'b1;
+    error_started <= hresetn && data_phase_selected && hready === 1'b0 && hresp === 1'b1;
   end
 
   function automatic string status_name(input int status);
@@ -752,6 +778,7 @@ module sampler_tb;
 
   int     fields_done;
   longint pixels_base;
+  int     fallback_base;
 
   task automatic wait_clk(input int count);
     repeat (count) @(posedge clk);
@@ -773,6 +800,7 @@ module sampler_tb;
     rst_n = 1'b0;
     stream_hold = 1'b1;
     pixels_base = pixel_total;
+    fallback_base = fallback_total;
   endtask
 
   task automatic release_ahb_reset();
@@ -811,7 +839,17 @@ module sampler_tb;
     ahb_write(REG_ZERO_TILES, 32'h0);
     ahb_write(REG_FIELD_COUNT, 32'h0);
     pixels_base = pixel_total;
+    fallback_base = fallback_total;
     fields_done = 0;
+  endtask
+
+  // FALLBACK read with the port quiet, against the flags of the case's pixels
+  task automatic check_fallback_register(input string what);
+    logic [31:0] data;
+    ahb_read(REG_FALLBACK, data);
+    $display("FALLBACK %0d %s", data, what);
+    if (int'(data) != fallback_total - fallback_base)
+      fail($sformatf("%s: FALLBACK reads %0d, the case gives %0d", what, data, fallback_total - fallback_base));
   endtask
 
   task automatic poll_fields();
@@ -910,7 +948,6 @@ module sampler_tb;
 
   // Whole case at full rate
   task automatic test_workload(input string name, input string figure);
-    logic [31:0] data;
     load_case(name);
     if (pixel_count == 0)
       fail({"case ", name, " has no pixels"});
@@ -922,8 +959,7 @@ module sampler_tb;
     check_all_pixels_seen();
     print_rate(figure);
     check_pixels_register("after the case");
-    ahb_read(REG_FALLBACK, data);
-    $display("FALLBACK %0d", data);
+    check_fallback_register("after the case");
   endtask
 
   // Core reset in mid-traffic
@@ -1003,6 +1039,40 @@ module sampler_tb;
     join
     ahb_expect(REG_SCRATCH, 32'h0FF5_E701, {"SCRATCH written ", release_offset(1)});
     ahb_expect(REG_ID, ID_VALUE, "ID after core reset");
+
+    // rst_n after the first reference beat and before the first luma beat.
+    // The estimator takes the first beats of both streams in one cycle when
+    // both are offered, so luma is held back until the reset.
+    load_case("straddle");
+    stream_hold = 1'b1;
+    wait_clk(2);
+    apply_settings();
+    clear_counters();
+    luma_hold = 1'b1;
+    start_streams(0);
+    wait (ref_next >= 1);
+    #1.3;
+    if (luma_next != 0)
+      fail("a luma beat was taken before the reset");
+    $display("[%0t] rst_n asserted after reference beat %0d, luma beat %0d", $time, ref_next, luma_next);
+    assert_core_reset();
+    luma_hold = 1'b0;
+    wait_clk(20);
+
+    // Both streams restart at luma field 1 and its reference field
+    @(posedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    wait_clk(4);
+    apply_settings();
+    clear_counters();
+    run_streams(1 << 30);
+    check_all_pixels_seen();
+    poll_fields();
+    if (fields_done != luma_fields)
+      fail($sformatf("FIELD_COUNT reads %0d after the restart, %0d fields sent", fields_done, luma_fields));
+    check_fallback_register("after the restart");
+    check_vectors("after the restart");
   endtask
 
   // AHB reset in mid-traffic
@@ -1073,9 +1143,39 @@ module sampler_tb;
       read_pixels_register();
     end
 
+    // First transfer after hresetn, its address phase ending at the first edge
+    first_after_ahb_reset(1'b1, 32'h1F57_0B17);
+    ahb_expect(REG_SCRATCH, 32'h1F57_0B17, "SCRATCH written in the first hclk cycle after hresetn");
+    first_after_ahb_reset(1'b0, 32'h1F57_0B17);
+
     run_streams(1 << 30);
     check_all_pixels_seen();
     check_pixels_register("after the AHB resets");
+  endtask
+
+  // hresetn rises just after hclk edge 0 and the master, on the same reset,
+  // drives its address phase at once, so the phase ends at edge 1 with hready
+  // high from the default slave.
+  task automatic first_after_ahb_reset(input bit write, input logic [31:0] value);
+    logic [31:0] data;
+    int status;
+    string kind;
+
+    kind = write ? "write" : "read";
+    wait_hclk(2);
+    #1.3;
+    hresetn = 1'b0;
+    wait_hclk(3);
+    release_ahb_reset();
+    ahb_address_waits = -1;
+    ahb_access(write, REG_SCRATCH, value, data, status);
+    if (ahb_address_waits != 0)
+      fail($sformatf("first %s after hresetn: address phase took %0d extra cycles", kind, ahb_address_waits));
+    if (status != AHB_OKAY)
+      fail($sformatf("first %s after hresetn: %s, expected OKAY", kind, status_name(status)));
+    else if (!write && data !== value)
+      fail($sformatf("first read after hresetn: 0x%08h, expected 0x%08h", data, value));
+    $display("first %s after hresetn: %s after %0d wait states", kind, status_name(status), ahb_last_waits);
   endtask
 
   // Register handshake across single-domain resets
@@ -1205,21 +1305,13 @@ module sampler_tb;
     ahb_expect(REG_ID, ID_VALUE, "ID at the end");
   endtask
 
-  // Output phase and vector buffers
-  task automatic test_phase();
+  // Group g follows field g and is checked before the next one opens. Only
+  // the last group names the buffer under write.
+  task automatic run_groups();
     logic [31:0] status_value;
     logic [31:0] zero_tiles;
     int checked;
 
-    load_case("phase");
-    power_on_reset();
-    apply_settings();
-    clear_counters();
-    ready_mode = 1;
-    if (group_count < 2)
-      fail("the phase case has fewer than two groups");
-
-    // Groups held until the previous one is checked
     checked = 0;
     start_streams(1);
     while (checked < group_count) begin
@@ -1229,6 +1321,7 @@ module sampler_tb;
         ahb_read(REG_STATUS, status_value);
         ahb_read(REG_ZERO_TILES, zero_tiles);
         $display("group %0d out at cycle %0d, STATUS 0x%0h, ZERO_TILES %0d", checked, cycle, status_value, zero_tiles);
+        check_fallback_register($sformatf("after group %0d", checked));
         if (checked < group_count) begin
           if (status_value[0] !== 1'b0)
             fail($sformatf("STATUS.zero_vectors set after group %0d", checked));
@@ -1251,6 +1344,20 @@ module sampler_tb;
     check_all_pixels_seen();
     if (fields_done != luma_fields)
       fail($sformatf("FIELD_COUNT reads %0d, %0d fields sent", fields_done, luma_fields));
+  endtask
+
+  // Output phase and vector buffers
+  task automatic test_phase();
+    logic [31:0] status_value;
+
+    load_case("phase");
+    power_on_reset();
+    apply_settings();
+    clear_counters();
+    ready_mode = 1;
+    if (group_count < 2)
+      fail("the phase case has fewer than two groups");
+    run_groups();
     ahb_expect(REG_STATUS, {29'h0, 1'b1, 1'(luma_fields % 2), 1'b1}, "STATUS after the case");
 
     // STATUS write-one-to-clear
@@ -1260,6 +1367,20 @@ module sampler_tb;
       fail("STATUS.zero_vectors cleared by a write of zero to it");
     ahb_write(REG_STATUS, 32'h0000_0001);
     ahb_expect(REG_STATUS, {29'h0, 1'b1, 1'(luma_fields % 2), 1'b0}, "STATUS after a write of one");
+  endtask
+
+  // Every vector of the case read back through VECTOR_DATA
+  task automatic check_vectors(input string what);
+    logic [31:0] data;
+    for (int i = 0; i < vector_count; i++) begin
+      ahb_write(REG_VECTOR_INDEX, {19'h0, vector_entry[i][28], vector_entry[i][27:16]});
+      ahb_read(REG_VECTOR_DATA, data);
+      if (data !== {16'h0, vector_entry[i][15:0]})
+        fail($sformatf("%s: vector of buffer %0d block (%0d, %0d) reads 0x%08h, expected 0x%04h", what,
+                       vector_entry[i][28], int'(vector_entry[i][27:16]) % 120, int'(vector_entry[i][27:16]) / 120,
+                       data, vector_entry[i][15:0]));
+    end
+    $display("%0d vectors compared %s", vector_count, what);
   endtask
 
   // Estimator over four fields
@@ -1311,6 +1432,16 @@ module sampler_tb;
     end else begin
       fail("no block row was timed");
     end
+
+    // Pan of 8 samples per field. Vectors of 8 lie beyond the margin of 2,
+    // so only tiles whose base vector moves window B keep field B.
+    load_case("pan");
+    if (group_count != luma_fields + 1)
+      fail("the pan case needs a group after each field and one naming the buffer under write");
+    power_on_reset();
+    apply_settings();
+    clear_counters();
+    run_groups();
   endtask
 
   // Every vector read back while the dispatcher fetches tiles
@@ -1457,8 +1588,7 @@ module sampler_tb;
     ahb_expect(REG_ZERO_TILES, data, "ZERO_TILES read again");
     ahb_write(REG_ZERO_TILES, 32'h5);
     ahb_expect(REG_ZERO_TILES, 32'h0, "ZERO_TILES after a write");
-    ahb_read(REG_FALLBACK, data);
-    $display("FALLBACK %0d", data);
+    check_fallback_register("after the case");
     ahb_write(REG_FALLBACK, 32'h1);
     ahb_expect(REG_FALLBACK, 32'h0, "FALLBACK after a write");
   endtask
@@ -1481,6 +1611,7 @@ module sampler_tb;
     address_space_min = 0;
     address_space_max = 0;
     luma_gap_percent = 0;
+    luma_hold = 1'b0;
     ready_mode = 0;
     pixel_freeze = 1'b0;
     ahb_transfers = 0;
