@@ -41,12 +41,20 @@ set grt_hold_margin      0.05
 # Routing
 # ============================================================================
 
-set grt_adjustments      {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# Metal2 holds the cells' pin access, and without derating the first
+# detailed route pass left 36,010 shorts on it (run top-07), so it keeps the
+# lane's derating. The horizontal layers carry the buses that turn round the
+# lane cluster into the north strip and the port band, and are derated
+# lightly.
+set grt_adjustments      {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
+set grt_rounds           30
 set antenna_cell         sg13g2_antennanp
 set antenna_pin          A
 set antenna_iterations   5
 set antenna_margin       10
-set route_end_iteration  64
+# The top's first pass stops after 20 router iterations and leaves what is
+# left to the violation report.
+set route_end_iteration  20
 
 # Plain filler only, because decap cells dropped into the gaps of a routed
 # row break M1.b.

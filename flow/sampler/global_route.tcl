@@ -17,8 +17,8 @@ routing_layers top
 
 # The top uses under a fifth of its routing, but the buses from the corridor
 # turn into the south strip beside the lane cluster. With the lane's derating
-# of Metal2 and Metal3 ten rounds left an overflow of 12,822 there, with 0.4
-# and 0.3 still 2,902, and without derating none after 29 rounds.
+# ten rounds left an overflow of 4,169, of which 3,887 lay over the lanes on
+# 452 nets that cross them, and 282 at the corridor's turn into the port band.
 foreach {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -88,8 +88,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: non-default rule taken off $ndr_nets clock nets"
 
+# Overflow left after the rounds goes on to the detailed router, which
+# reports it as violations.
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations $grt_rounds -allow_congestion \
+  -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
@@ -102,7 +105,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_distance
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -hold \
@@ -112,7 +115,7 @@ repair_timing -setup -hold \
 
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_distance
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 # ============================================================================
 # Antennas
