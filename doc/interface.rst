@@ -302,7 +302,8 @@ The MARGIN register holds the motion margin that the producer adds around
 the moved window (reset value 2).
 
 When the dispatcher loads a vector with \|vx - base_vx\| or \|vy -
-base_vy\| above the margin, it loads vx = vy = -128 instead. Because the
+base_vy\| above the margin, it loads vx = vy = -128 instead. It takes the
+margin from MARGIN when it accepts the tile's header. Because the
 base lies in the estimator's range, that vector lies outside every window,
 so every pixel of that block falls back. This applies
 to every vector that it loads, including the zero vectors of blocks outside

@@ -587,6 +587,15 @@ with no logic between, because the grant must reach the macro in one cycle.
 Hold at the SRAM inputs is largest at the slow corner (up to 1.05 ns on
 ``A_DIN``), so hold is repaired at both corners.
 
+Every SRAM's read data is registered beside its macro by the wrapper,
+because the macro's clock to output takes 6.4 to 6.6 ns of the 9.62 ns
+period at the slow corner. The reference band's five macros span 4 mm of
+the south strip, and no place for the SAD lies near all of them. The SAD
+therefore registers each macro's data again on arrival and delays its read
+token to match, so that the wire and the macro and byte selects each get a
+cycle. This adds two cycles to each block's search (284 cycles per block
+row of four blocks in the motion run, against 276 before).
+
 8.5 Stage margins and wire RC
 -----------------------------
 

@@ -60,8 +60,10 @@ module sampler_dispatcher_load #(
   state_t            state;
   logic              slot;
   logic [73:0]       header;
-  logic signed [7:0] base_vx;
-  logic signed [7:0] base_vy;
+  logic signed [8:0] low_x;
+  logic signed [8:0] high_x;
+  logic signed [8:0] low_y;
+  logic signed [8:0] high_y;
   logic [1:0][3:0]   released;
   logic [3:0][3:0]   credit;
   logic              credit_ready;
@@ -70,6 +72,9 @@ module sampler_dispatcher_load #(
   logic              header_zero;
   logic signed [7:0] header_tbx;
   logic signed [6:0] header_tby;
+  logic signed [7:0] header_base_vx;
+  logic signed [7:0] header_base_vy;
+  logic signed [3:0] header_margin;
 
   // ==========================================================================
   // Header fields
@@ -90,6 +95,10 @@ module sampler_dispatcher_load #(
   assign header_zero = tile_data[64] == write_buffer || !other_valid;
   assign header_tbx  = tile_data[10:3];
   assign header_tby  = tile_data[25:19];
+
+  assign header_base_vx = tile_data[81:74];
+  assign header_base_vy = tile_data[89:82];
+  assign header_margin  = {1'b0, margin};
 
   // ==========================================================================
   // Vector fetch
@@ -124,19 +133,13 @@ module sampler_dispatcher_load #(
       logic [15:0]       vector;
       logic signed [7:0] vx;
       logic signed [7:0] vy;
-      logic signed [8:0] dx;
-      logic signed [8:0] dy;
-      logic signed [3:0] limit;
       vector = picked[16*block +: 16];
       if (zero_tile || !column_valid[block] || !row_valid[response_index[2:1]]) begin
         vector = '0;
       end
-      vx    = vector[7:0];
-      vy    = vector[15:8];
-      dx    = vx - base_vx;
-      dy    = vy - base_vy;
-      limit = {1'b0, margin};
-      if (dx > 9'(limit) || dx < -9'(limit) || dy > 9'(limit) || dy < -9'(limit)) begin
+      vx = vector[7:0];
+      vy = vector[15:8];
+      if (9'(vx) < low_x || 9'(vx) > high_x || 9'(vy) < low_y || 9'(vy) > high_y) begin
         vector = 16'h8080;
       end
       row_vectors[16*block +: 16] = vector;
@@ -193,10 +196,14 @@ module sampler_dispatcher_load #(
     .gated_clk   (header_clk)
   );
 
+  // The bounds take MARGIN at the header, not at each vector, to keep the
+  // adders off the vector path. MARGIN changes only between fields.
   always_ff @(posedge header_clk) begin
-    header  <= tile_data[73:0];
-    base_vx <= tile_data[81:74];
-    base_vy <= tile_data[89:82];
+    header <= tile_data[73:0];
+    low_x  <= 9'(header_base_vx) - 9'(header_margin);
+    high_x <= 9'(header_base_vx) + 9'(header_margin);
+    low_y  <= 9'(header_base_vy) - 9'(header_margin);
+    high_y <= 9'(header_base_vy) + 9'(header_margin);
   end
 
   sampler_clock_gate u_low_word_gate (
@@ -210,8 +217,8 @@ module sampler_dispatcher_load #(
     low_word <= vector_data;
   end
 
-  // A zero tile fills its table in the cycle after the header, once the base
-  // is registered, so that its zero vectors pass the same margin test. The
+  // A zero tile fills its table in the cycle after the header, once the bounds
+  // are registered, so that its zero vectors pass the same margin test. The
   // first vector entry leaves two cycles after the header at the earliest.
   for (genvar row = 0; row < 4; row++) begin : g_table
     sampler_clock_gate u_gate (

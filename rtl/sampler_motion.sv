@@ -188,6 +188,7 @@ module sampler_motion (
   sampler_motion_sad u_sad (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .read_data        (read_data),
     .rows             (rows),
     .token_valid      (token_valid),

@@ -513,8 +513,8 @@ module sampler_motion_estimator (
   // Read tokens
   // --------------------------------------------------------------------------
 
-  // A token follows each issue cycle and reaches the SAD pipeline with the
-  // read data, three cycles later.
+  // A token follows each issue cycle and reaches the SAD with the read data,
+  // three cycles later. The SAD registers both on arrival.
 
   logic [2:0]      delay_valid;
   logic [2:0][2:0] delay_phase;
@@ -536,11 +536,11 @@ module sampler_motion_estimator (
   assign token_phase = delay_phase[2];
 
   // The SAD pipeline's copy of the geometry is loaded at the end of issue
-  // phase 2, after the previous candidate's last token and before this
-  // candidate's first.
+  // phase 3. Behind the SAD's input register, that is after the previous
+  // candidate's last token and before this candidate's first.
   sampler_clock_gate u_assemble_gate (
     .clk         (clk),
-    .enable      (issuing && phase == 3'd2),
+    .enable      (issuing && phase == 3'd3),
     .test_enable (scan_en),
     .gated_clk   (assemble_clk)
   );

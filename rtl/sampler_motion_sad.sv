@@ -5,6 +5,7 @@
 module sampler_motion_sad (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [4:0][63:0] read_data,
   input  logic [7:0][63:0] rows,
   input  logic             token_valid,
@@ -20,6 +21,42 @@ module sampler_motion_sad (
   output logic [13:0]      result_sad
 );
 
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+
+  // The band's macros and read registers spread over 4 mm of the south
+  // strip, so their data is registered again on arrival. The wire and the
+  // selects below then get a cycle each. The token is delayed to match.
+
+  logic             read_clk;
+  logic [4:0][63:0] read_word;
+  logic             read_valid;
+  logic [2:0]       read_phase;
+
+  sampler_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (token_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= token_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_phase <= token_phase;
+  end
+
   // A candidate is read as four pairs of rows. In issue phase p the first
   // words of pair p and the second words of pair p-1 are read, so each cycle
   // completes one pair and the first words wait one cycle in a register.
@@ -27,8 +64,8 @@ module sampler_motion_sad (
   logic [1:0] pair;
   logic       second_words;
 
-  assign pair         = 2'(token_phase - 3'd1);
-  assign second_words = token_valid && token_phase != 3'd0;
+  assign pair         = 2'(read_phase - 3'd1);
+  assign second_words = read_valid && read_phase != 3'd0;
 
   // --------------------------------------------------------------------------
   // Word capture and byte select
@@ -45,10 +82,10 @@ module sampler_motion_sad (
     // Pairs of one candidate are issued back to back, so the first words
     // are captured every cycle and used in the next.
     always_ff @(posedge clk) begin
-      first_word[s] <= read_data[row_macro[2*token_phase[1:0] + s]];
+      first_word[s] <= read_word[row_macro[2*read_phase[1:0] + s]];
     end
 
-    assign second_word[s] = read_data[row_macro[2*pair + s]];
+    assign second_word[s] = read_word[row_macro[2*pair + s]];
     assign both_words     = {second_word[s], first_word[s]};
 
     for (genvar x = 0; x < 8; x++) begin : g_byte

@@ -20,6 +20,7 @@ Run      Commit   Level    Stage        WNS (ns)  TNS (ns)  Hold     Overflow  D
 lane-01  ac7aff7  lane     placed       +0.012    0         -0.65    n/a       n/a      n/a
 lane-02  fc380f9  lane     placed       +0.564    0         -0.654   n/a       n/a      613,765
 lane-03  e36d5e9  lane     signed off   +0.411    0         +0.0055  0         0        671,018
+lane-04  87ad7d1  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -36,6 +37,8 @@ Records:
 * lane_02_offset.rst: the placed lane after that fix
 * lane_03_route.rst: the routed lane, its two sign-off passes and the
   recorded run
+* lane_04_rebuild.rst: the lane rebuilt from an empty build folder, with
+  the same figures
 * top_01_place.rst: the first top placement, seven core chains too few
 * top_02_place.rst: the collector's slot read across the die, fixed by a
   two-stage read

@@ -1,5 +1,5 @@
 name,figure,value
-sampler_lane,bench_cycles,3401
+sampler_lane,bench_cycles,7073
 sampler_lane,bench_max_latency,18
 sampler_lane,cell_area_um2,671018
 sampler_lane,core_area_um2,1.84889e+06
@@ -8,7 +8,7 @@ sampler_lane,excepted_endpoints,0
 sampler_lane,exceptions,4
 sampler_lane,hold_slack_ns,0.005469
 sampler_lane,period_ns,9.62
-sampler_lane,power_mw,35.6014
+sampler_lane,power_mw,36.4197
 sampler_lane,setup_slack_ns,0.411072
 sampler_lane,synth_cells,34249
 sampler_lane,timed_endpoints,22432
