@@ -63,7 +63,23 @@ add_pdn_stripe -grid srams -layer Metal5 -width $metal5_width \
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
+# The lane abstract leaves TopMetal1 open between the lane's own straps for
+# signals, so the core grid's TopMetal1 straps are kept off the lanes by
+# obstructions that stand only while the grid is built.
+set block [ord::get_db_block]
+set lane_blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set box [$inst getBBox]
+  lappend lane_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 pdngen
+
+foreach obstruction $lane_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -13,9 +13,38 @@ file mkdir $views
 # Abstract
 # ============================================================================
 
+# The lane routes signals on Metal1 to Metal5 and uses TopMetal1 only for
+# its supply straps, which are its supply pins. The abstract therefore
+# blocks TopMetal1 only there, so that the top can route north to south
+# over a lane between the straps.
 if {$corner eq "abstract"} {
   read_db $::env(FLOW_DIR)/6_final.odb
-  write_abstract_lef -bloat_occupied_layers $views/sampler_lane.lef
+  set lef $views/sampler_lane.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set dropping 0
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+      set dropping 0
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set dropping [expr {[lindex [string trim $line] 1] eq "TopMetal1"}]
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
   exit
 }
 
