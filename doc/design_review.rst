@@ -146,9 +146,9 @@ floorplan runs, are kept with the runs and are not repeated here.
 3 Changes after the review
 ==========================
 
-The implementation changed the plan in six ways, which the sampler
-specification (sections 4.2 to 4.4, 6.1, 7.1 to 7.3 and 9) and the sampler
-interface (sections 2 and 10) now state. Each change was reviewed as the plan
+The implementation changed the plan in eight ways, which the sampler
+specification (sections 4.2 to 4.4, 6.1, 7.1 to 7.3, 8.4 and 9) and the
+sampler interface (sections 2, 6.2 and 10) now state. Each change was reviewed as the plan
 was, against the requirements and the plan, with its cases worked through
 the RTL, the bank cycle model and the first top placement. The table below
 gives each change with the failing case found, or none, its severity, the
@@ -240,6 +240,31 @@ fix or the reason for none, and the test or run that covers it.
        slave leaves reset.
      - Top bench ahb_reset with a transfer in the first cycle after
        ``hresetn``, and a run that forces the late release.
+   * - CR-7
+     - The SAD registers each reference macro's read data and its read
+       token again on arrival, because the macros span 4 mm and run
+       top-07's worst path ran from their read registers through the
+       selects to the SAD.
+     - None found. The estimator's sequencing waits on the SAD's results,
+       and its per-candidate selects now load one phase later, so they
+       change only after the delayed last token. The block's rows change
+       at least four cycles after their last use. A block takes 71 cycles,
+       against about 402 at input rate.
+     - none
+     - None needed.
+     - Top bench motion, phase, vectors and core_reset, which check every
+       vector (``FIGURE cycles_per_block_row`` 284).
+   * - CR-8
+     - The dispatcher takes MARGIN with each tile's header and registers
+       base - margin and base + margin, to shorten its vector path.
+     - None found. MARGIN is changed only between fields (sampler
+       interface, section 11), so every vector of a tile meets the same
+       bounds as before. A random comparison of the old and new
+       dispatcher over 36,000 tiles with legal MARGIN writes differed in
+       no cycle.
+     - none
+     - None needed.
+     - Top bench motion (case pan), straddle and phase.
 
 4 Second review of the plan
 ===========================

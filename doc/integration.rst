@@ -11,8 +11,8 @@ Sampler integration notes
 
 The sampler is delivered as one hard block, ``sampler``, with four placed
 instances of the hardened partition ``sampler_lane`` inside it. It is a
-1.6:1 rectangle of about 4,200 x 2,625 um with a PLL keep-out in its
-southwest corner. Its ports, formats and registers are defined in the
+1.6:1 rectangle of 5,256 x 3,285 um with a PLL keep-out in its southwest
+corner. Its ports, formats and registers are defined in the
 sampler interface, and its structure and budgets in the sampler
 specification.
 
@@ -43,15 +43,15 @@ phase window of the sampler interface, section 7.5, against the input field.
 
 In shift mode both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 at 1. ``test_mode`` bypasses the reset synchronizers, so the chip's test
-controller drives the resets directly in that mode. The block holds 40 scan
+controller drives the resets directly in that mode. The block holds 44 scan
 chains of at most 800 flip-flops on ``scan_in[43:0]`` and
 ``scan_out[43:0]``. The SRAMs are not in the chains.
 
 3 Keep-out
 ==========
 
-The southwest corner, 20% of the die width by 30% of its height (about 840
-x 787.5 um), is reserved for the PLL. The block places no cells there and
+The southwest corner, 20% of the die width by 30% of its height (1,051.2
+x 985.5 um), is reserved for the PLL. The block places no cells there and
 routes no wiring below TopMetal2 over it. Only the block's TopMetal2 power
 straps cross it. The chip's PLL and its wiring may use every layer up to
 TopMetal1 in this area.
@@ -113,37 +113,29 @@ them under ``build/`` from a clean checkout and the installed tools.
 ==============================  ===================================  ==========
 View                            Where                                State
 ==============================  ===================================  ==========
-Constraints (SDC), by mode      constraints/, ``SIGNOFF_MODE`` func  lane
-                                or shift                             written
-Lane abstract (LEF)             build/topflow/lane/sampler_lane.lef  built from
-                                                                     placed lane
-Lane Liberty, slow and fast     build/topflow/lane/                  built from
-                                sampler_lane_slow.lib, _fast.lib     placed lane
-Lane synthesized netlist        build/flow/sampler_lane/1_synth.v    built
+Constraints (SDC), by mode      constraints/, ``SIGNOFF_MODE`` func  written
+                                or shift
+Lane abstract (LEF)             build/flow/sampler_lane/views/       from the
+                                sampler_lane.lef                     routed lane
+Lane Liberty, slow, typical     build/flow/sampler_lane/views/       from the
+and fast                        sampler_lane_slow.lib and others     routed lane
+Lane netlists and GDS           build/flow/sampler_lane/             routed,
+                                6_final.*                            signed off
 Top LEF and Liberty per corner  not yet in the Makefile              open
-Routed netlists (lane and top)  not yet in the Makefile              open
-SPEF per corner                 not yet in the Makefile              open
-GDS                             not yet in the Makefile              open
+Top routed netlist, SPEF, GDS   build/topflow/sampler/6_final.*      open
 ==============================  ===================================  ==========
 
 The corners are the kit's slow corner (1.08 V, 125 C) and fast corner
-(1.32 V, -40 C). The lane's Liberty views come from its placed database, one
-corner per session, and are replaced by views from the routed lane once the
-lane routes.
+(1.32 V, -40 C). Each of the lane's Liberty views is written in a session
+of its own, because with several corners loaded the fast view takes the
+slow corner's clock to output.
 
 7 Open items
 ============
 
 The block is not signed off. The items below are open.
 
-* Routing, extraction and sign-off of the lane and the top, and with them
-  the GDS, SPEF, final netlists and the top's own LEF and Liberty views.
-* The top's constraints in both modes.
-* The lane logic area, on which the lane outline and the die size rest, and
-  the top global route that confirms the north strip and the corridor.
-* The credit loop length and the lane port budgets, to be confirmed by flat
-  timing of the top.
-* The throughput on the stated sequence, from the bank cycle model and the
-  workload run, and the estimator completion time on which the output phase
-  window rests.
-* The static IR drop of both levels.
+* Detailed routing, extraction and sign-off of the top, and with them the
+  top's GDS, SPEF, final netlist and its own LEF and Liberty views.
+* The lane port budgets, to be confirmed by flat timing of the routed top.
+* The static IR drop of the top.

@@ -508,11 +508,12 @@ The lanes route signals on Metal1 to Metal5. Their grid is Metal5
 (horizontal, crossing the macros' Metal4 supply pins) and TopMetal1
 (vertical, the lane's power pins). The top routes signals on Metal2 to
 TopMetal1, and its grid is TopMetal1 and TopMetal2, with TopMetal2 for power
-only. Because TopMetal1 is vertical, the top could cross a lane north to
-south but cannot run a horizontal bus over it. The lane's abstract obstructs
-TopMetal1 over the whole lane, since the top's core straps on that layer
-would otherwise run over the lane's own, so the implemented top crosses the
-lane cluster only in the channel between the lanes. The 512x64 macros of the top get
+only. Because TopMetal1 is vertical, the top can cross a lane north to
+south but cannot run a horizontal bus over it. The lane's abstract
+obstructs Metal1 to Metal5 over the whole lane and TopMetal1 only at the
+lane's supply straps, which leave about 14 signal tracks between two
+straps. The top's grid is built behind temporary obstructions over the
+lanes, so that its own TopMetal1 straps stay off them. The 512x64 macros of the top get
 Metal5 stripes over their Metal4 supply pins. The static IR drop of 3% per
 rail is shared out as 1.5% in the lane and 1.5% in the top, since their
 drops add.

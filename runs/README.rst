@@ -11,7 +11,9 @@ below gives the stage each reached and its figures at the slow corner (hold
 at the fast corner after the clock tree, and at the slow corner before it,
 with ideal clocks). Area is standard-cell area. The overflow of runs
 top-05 and top-06 comes from a global route that was stopped after two and
-ten rounds. signoff.csv holds the figures of the last recorded whole
+ten rounds, and those of runs top-09 to top-11 from probes of ten rounds
+that allow congestion. Run top-08's figures are those of its first global
+route, before repair. signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
 
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
@@ -28,6 +30,9 @@ top-04   347e5f0  top      clock tree   -1.189    -5.437    +0.062   n/a       n
 top-05   7bd1244  top      probe route  n/a       n/a       n/a      115,589   n/a      912,520
 top-06   78f6b0c  top      placed       -1.589    -4.522    -0.481   12,822    n/a      911,671
 top-07   9582873  top      first route  -0.439    -0.765    -0.028   0         107,600  n/a
+top-08   825f158  top      global       -7.590    -1,929.1  -2.157   18,911    n/a      928,027
+top-09   c5c8b28  top      probe route  +0.008    0         -0.477   2,961     n/a      946,542
+top-10   c5c8b28  top      probe route  -0.137    -1.344    -0.475   6,052     n/a      948,361
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -48,3 +53,6 @@ Records:
 * top_05_congestion.rst: the congestion of the south strip, fixed by two
   macro rows, and the top's lighter routing derating (runs top-05, top-06)
 * top_07_route.rst: the top's back end on the new floorplan
+* top_08_route.rst: the top's global route with the lane's Metal2
+  derating, the logic band trapped between the macro rows, a trial
+  floorplan, and TopMetal1 opened over the lanes (runs top-08 to top-11)

@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Placed top with its four lanes and two macro rows (run top-07)](runs/top_07_place.png)
+![Placed top with its four lanes and two macro rows (run top-08)](runs/top_08_place.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -18,64 +18,65 @@ integration notes are doc/integration.rst.
 ## Status
 
 Each figure below names the run that made it, and runs/README.rst gives
-the commit of every run. The lane's RTL is unchanged since commit fc380f9.
-The top's RTL changed after run top-07 (commit 9582873) in the register
-slave only, which now answers a transfer after a core reset as the
-interface's section 9.6 requires (commit 778abe6). The project is **not
-signed off**: the lane passes sign-off, and the top has been taken through
-its clock tree and global routing, and its detailed routing does not yet
-converge.
+the commit of every run. The figures of the lane come from commit 87ad7d1
+(run lane-04, which rebuilt the lane from an empty build folder with
+exactly the figures of run lane-03; the lane's RTL is unchanged since
+commit fc380f9). The function figures come from commit c5c8b28. The top's
+RTL changed in commits 225305d (the tile base vector) and c5c8b28 (the
+SAD's read stage and the dispatcher's margin bounds), so the top's layout
+figures of run top-07 no longer describe the current RTL. The project is
+**not signed off**: the lane passes sign-off, and the top has been taken
+through its clock tree and global routing, but its detailed routing does
+not yet converge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS | lane-03 |
+| Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | 28 checks pass; record failed on the bench cycles and power of the new lane cases, since recorded again | lane-04 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
 | Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run, the top is not routed | none |
-| Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-03 |
+| Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
-| Placed slow-corner slack, top | no worse than -0.48 ns | -0.061 ns | top-07 |
-| Top after the clock tree | | setup -0.106 ns, hold +0.044 ns (fast) | top-07 |
-| Global route, top | no overflow | 0 after 29 rounds; setup -0.439 ns, hold -0.028 ns after repair | top-07 |
-| Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure) | bench workload |
+| Placed slow-corner slack, top | no worse than -0.48 ns | +0.015 ns | top-08 |
+| Top after the clock tree | | setup -0.576 ns, hold -0.047 ns | top-08 |
+| Global route, top | no overflow | see runs/top_08_route.rst | top-08 |
+| Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
-| Lane utilization | 52% | 51.8% routed | lane-03 |
+| Lane utilization | 52% | 51.8% routed | lane-04 |
 | Scan chains | at most 800 flops, one domain | 44 chains: lanes 674 to 675, top up to 703 (clk) and 95 (hclk), all shifted | top-07 |
 | Static IR drop, lane share | 1.5% | 0.06% | lane-03 |
-| DRC and LVS, lane | clean | clean (extra rules left out, as at a release) | lane-03 |
-| Die | 1.6:1, keep-out 20% x 30% | 5,256 x 3,285 um, keep-out 1,051.2 x 985.5 um | top-07 |
-| Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-03 |
+| DRC and LVS, lane | clean | clean (extra rules left out, as at a release) | lane-04 |
+| Die | 1.6:1, keep-out 20% x 30% | 5,256 x 3,285 um, keep-out 1,051.2 x 985.5 um | top-08 |
+| Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-04 |
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
 | Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
 | Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | 63 of 200 outside, lane | stage_margins |
-| Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20; 27/30 and 19/20 | function runs |
-| Coverage, lines and branches | 90% | 100% lane; 99.31% and 98.91% top | function runs |
+| Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20; 27/30 and 19/20 | function runs (commit c5c8b28) |
+| Coverage, lines and branches | 90% | lane 100% and 100%; top 99.315% and 98.909% | function runs (commit c5c8b28) |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the reference
-model and its cases; the RTL of every unit at full size with all 17 macros;
-both testbenches (19 runs) with coverage and mutants in CI; constraints for
+Closed: the specification, interface and review tables, with the six
+cases of the second review of the plan (SR-1 to SR-6); the reference model
+and its cases; the RTL of every unit at full size with all 17 macros; both
+testbenches (19 runs) with coverage and mutants in CI; constraints for
 `func` and `shift` at both levels; the lane flow from synthesis to GDS and
-views, its sign-off, and an ECO stage whose result passes sign-off; the top
-flow through the clock tree on a floorplan whose south strip no longer
-overflows global routing by 115,589; the own checks (four-state reset
-check, scan shift, floorplan and scan targets, RC correlation, stage
-margins, flat timing), each seen to fail on a bad input.
+views, rebuilt from an empty build folder with the same figures, its
+sign-off, and an ECO stage whose result passes sign-off; the top flow
+through the clock tree and global routing; the own checks (four-state
+reset check, scan shift, floorplan and scan targets, RC correlation,
+stage margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's global route converges with no overflow once the clock-tree
-  rules are taken off and the layers are not derated (run top-07). Setup
-  after its repair is -0.439 ns and hold -0.028 ns, and 22 slew and 18
-  fanout violations are left. The worst paths run 3.5 mm from the
-  reference band's eastern macros to the SAD, which the placer put at the
-  strip's west end. The first pass of detailed routing left 107,600
-  violations, mostly Metal2 and Metal3 shorts, because global routing
-  without derating crowds Metal2. The next placement must remove the
-  congestion so that the lane's derating can stay. GDS and the top's
-  sign-off run have not run on the top. RTL freeze is not declared.
-- The top database of run top-07 predates the register slave's fix (commit
-  778abe6), so the next top pass starts again from synthesis.
+- The top's detailed routing, fill, GDS and sign-off run. Global routing
+  of the top does not converge with the lane's derating on Metal2: the
+  logic band between the two macro rows reaches the rest of the core only
+  through 20 um gaps and the corridor, and 607 nets cross there (runs
+  top-08 and top-09). A floorplan whose upper row leaves that band open at
+  its west end is being tried (run record top_08_route.rst).
+- Setup after the top's clock tree is -0.576 ns (run top-08), from the
+  reference band's macro to its read register and from the dispatcher to
+  the tile port.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   every check, is written but has not yet run through. It does not yet
   take the lane's ECO stage.
@@ -89,13 +90,15 @@ Open, each listed in signoff/pending or below:
 - Sizes: the lane is 1.7 times and the top 2.5 to 3.9 times the cell
   estimates, so the die is larger than planned (specification, section 7).
 - Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10,
-  22 and 106 (doc/verification.rst gives the reason for each; lane 90 and
+  22 and 107 (doc/verification.rst gives the reason for each; lane 90 and
   92 are not reached and not proven unreachable).
+- Throughput: single points of the sequence between 15 and 30 degrees lie
+  at 0.68 to 0.70 pixels per cycle in the bank cycle model (the sequence
+  as a whole gives 0.775).
 - Hold at the signed-off lane's fast corner has 5.5 ps of margin. The ECO
   result raises it to 52 ps but is not yet the lane that the top places.
-- The lane abstract obstructs all of TopMetal1, so the top cannot cross a
-  lane north to south as the plan allows (specification, section 7.4).
 - The top bench has no run in test mode.
+- RTL freeze is not declared.
 
 ## Building and testing
 
