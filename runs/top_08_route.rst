@@ -111,8 +111,32 @@ From commit cdc2ecd the abstract blocks TopMetal1 only at the straps, so a
 net can cross a lane north to south on TopMetal1 (about 14 tracks between
 two straps). The top's grid is built behind temporary obstructions over
 the lanes, so its TopMetal1 straps stay off them as before (no shape over
-a lane, 2,624 TopVia2 connections to the lanes in both grids). Run top-11
-places the current RTL with this abstract.
+a lane, 2,624 TopVia2 connections to the lanes in both grids).
+
+Run top-11 placed the current RTL with this abstract, with the same result
+as run top-09 (+0.008 ns, 946,542 um2). Its clock tree stage (476 s) ended
+at -0.138 ns setup, from ``g_link[1].u_link.request_valid`` to a clock
+gate, since the SAD's read stage removed the reference band's paths. Hold
+repair stopped after 178 buffers (RSZ-0064) and left -1.068 ns at the fast
+corner, from ``u_lane0`` and the collector to the link registers. The
+probe, run on the clock tree's database this time, gave after ten rounds::
+
+    Metal2    656920   207338   31.56%   1 / 2 /  445
+    Metal3   1582561   525482   33.20%   6 / 1 / 2660
+    Metal4   1633472   335580   20.54%   2 / 4 /  984
+    Metal5   2207687   406374   18.41%   5 / 1 / 2874
+    TopMetal1 316185    30036    9.50%   0 / 2 /  628
+    Total    6396825  1504810   23.52%  14 / 10 / 7591
+
+TopMetal1 now carries 30,036 units against 22,030 in run top-08. Over the
+lanes 2,357 overflow is left on 89 nets, mostly at the south-west lane's
+west and south edges, where the corridor's nets turn. The probe and run
+top-08's first route differ in rounds and RTL, so the abstract's effect is
+not isolated. The 5,234 overflow on gcells with capacity lies at x = 1,750
+to 2,500 um and y = 250 to 750 um, where the first logic band meets the
+corridor, and remains the main obstacle. The next floorplan must give that
+band its own exit, or move logic out of it, without filling the corridor
+entry.
 
 6 Not run
 =========

@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Placed top with its four lanes and two macro rows (run top-08)](runs/top_08_place.png)
+![Placed top with its four lanes and two macro rows (run top-11)](runs/top_11_place.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -23,8 +23,9 @@ the commit of every run. The figures of the lane come from commit 87ad7d1
 exactly the figures of run lane-03; the lane's RTL is unchanged since
 commit fc380f9). The function figures come from commit c5c8b28. The top's
 RTL changed in commits 225305d (the tile base vector) and c5c8b28 (the
-SAD's read stage and the dispatcher's margin bounds), so the top's layout
-figures of run top-07 no longer describe the current RTL. The project is
+SAD's read stage and the dispatcher's margin bounds). Run top-11 holds the
+current RTL and flow (commit cdc2ecd), run top-08 the RTL of commit
+225305d. The project is
 **not signed off**: the lane passes sign-off, and the top has been taken
 through its clock tree and global routing, but its detailed routing does
 not yet converge.
@@ -36,9 +37,9 @@ not yet converge.
 | Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run, the top is not routed | none |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
-| Placed slow-corner slack, top | no worse than -0.48 ns | +0.015 ns | top-08 |
-| Top after the clock tree | | setup -0.576 ns, hold -0.047 ns | top-08 |
-| Global route, top | no overflow | see runs/top_08_route.rst | top-08 |
+| Placed slow-corner slack, top | no worse than -0.48 ns | +0.008 ns | top-11 |
+| Top after the clock tree | | setup -0.138 ns, hold -1.068 ns (fast, repair stopped) | top-11 |
+| Global route, top | no overflow | 18,911 after 30 rounds (stopped); probe of the current RTL 7,591 after 10 rounds | top-08, top-11 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
@@ -71,12 +72,15 @@ Open, each listed in signoff/pending or below:
 - The top's detailed routing, fill, GDS and sign-off run. Global routing
   of the top does not converge with the lane's derating on Metal2: the
   logic band between the two macro rows reaches the rest of the core only
-  through 20 um gaps and the corridor, and 607 nets cross there (runs
-  top-08 and top-09). A floorplan whose upper row leaves that band open at
-  its west end is being tried (run record top_08_route.rst).
-- Setup after the top's clock tree is -0.576 ns (run top-08), from the
-  reference band's macro to its read register and from the dispatcher to
-  the tile port.
+  through 20 um gaps and the corridor, and 607 nets cross there. Nets that
+  the tree builder and the resizer string across the lane cluster add
+  overflow over the lanes, which the abstract's open TopMetal1 now lets
+  them cross (runs top-08 to top-11, runs/top_08_route.rst). A trial
+  floorplan that opens the band at its west end moved the overflow rather
+  than removing it.
+- After the top's clock tree (run top-11) setup is -0.138 ns, and hold
+  repair stopped at -1.068 ns at the fast corner on the paths from the
+  lanes and the collector to the link registers.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   every check, is written but has not yet run through. It does not yet
   take the lane's ECO stage.
