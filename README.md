@@ -18,17 +18,19 @@ integration notes are doc/integration.rst.
 ## Status
 
 Each figure below names the run that made it, and runs/README.rst gives
-the commit of every run. The figures of the lane come from commit 87ad7d1
-(run lane-04, which rebuilt the lane from an empty build folder with
-exactly the figures of run lane-03; the lane's RTL is unchanged since
-commit fc380f9). The function figures come from commit c5c8b28. The top's
+the commit of every run. The figures of the lane come from run lane-04,
+which rebuilt the lane from an empty build folder with the flow of commit
+87ad7d1 and judged it with the lane cases of commit 225305d. Its layout
+figures equal those of run lane-03, and the lane's RTL is unchanged since
+commit fc380f9. The function figures come from commit c5c8b28. The top's
 RTL changed in commits 225305d (the tile base vector) and c5c8b28 (the
 SAD's read stage and the dispatcher's margin bounds). Run top-11 holds the
 current RTL and flow (commit cdc2ecd), run top-08 the RTL of commit
 225305d. The project is
-**not signed off**: the lane passes sign-off, and the top has been taken
-through its clock tree and global routing, but its detailed routing does
-not yet converge.
+**not signed off**: the lane passed sign-off in run lane-03, and its
+rebuild failed only the record check, on the bench figures of the new lane
+cases, which were then recorded again. The top has been taken through its
+clock tree, but its global routing does not yet converge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,7 +65,7 @@ testbenches (19 runs) with coverage and mutants in CI; constraints for
 `func` and `shift` at both levels; the lane flow from synthesis to GDS and
 views, rebuilt from an empty build folder with the same figures, its
 sign-off, and an ECO stage whose result passes sign-off; the top flow
-through the clock tree and global routing; the own checks (four-state
+through the clock tree; the own checks (four-state
 reset check, scan shift, floorplan and scan targets, RC correlation,
 stage margins, flat timing), each seen to fail on a bad input.
 
