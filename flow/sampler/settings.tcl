@@ -57,7 +57,10 @@ set sram_halo         4.0
 # Placement
 # ============================================================================
 
-set place_density      0.60
+# The top's logic fills a fifth of its rows, and at 0.60 the placer packed
+# the motion estimator where the corridor meets the south strip, the worst
+# place for routing (run top-12).
+set place_density      0.45
 set setup_slack_margin 0.0
 set legalize_distance  {1200 1200}
 
