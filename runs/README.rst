@@ -11,7 +11,7 @@ below gives the stage each reached and its figures at the slow corner (hold
 at the fast corner after the clock tree, and at the slow corner before it,
 with ideal clocks). Area is standard-cell area. The overflow of runs
 top-05 and top-06 comes from a global route that was stopped after two and
-ten rounds, and those of runs top-09 to top-11 from probes of ten rounds
+ten rounds, and those of runs top-09 to top-12 from probes of ten rounds
 that allow congestion (run top-11's on its clock tree database). Run top-08's figures are those of its first global
 route, before repair. signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
@@ -34,6 +34,7 @@ top-08   825f158  top      global       -7.590    -1,929.1  -2.157   18,911    n
 top-09   c5c8b28  top      probe route  +0.008    0         -0.477   2,961     n/a      946,542
 top-10   c5c8b28  top      probe route  -0.137    -1.344    -0.475   6,052     n/a      948,361
 top-11   cdc2ecd  top      clock tree   -0.138    -0.149    -1.068   7,591     n/a      946,542
+top-12   e15fd31  top      probe route  +0.464    0         -0.460   1,748     n/a      943,014
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -56,4 +57,5 @@ Records:
 * top_07_route.rst: the top's back end on the new floorplan
 * top_08_route.rst: the top's global route with the lane's Metal2
   derating, the logic band trapped between the macro rows, a trial
-  floorplan, and TopMetal1 opened over the lanes (runs top-08 to top-11)
+  floorplan, TopMetal1 opened over the lanes and a lower placement
+  density (runs top-08 to top-12)

@@ -2,9 +2,9 @@
 .. top_08_route.rst    Top global route with the lane's Metal2 derating
 .. ----------------------------------------------------------------------------
 
-=============================================================
-Runs top-08 to top-11: global routing of the top with derating
-=============================================================
+==============================================================
+Runs top-08 to top-12: global routing of the top with derating
+==============================================================
 
 1 Runs
 ======
@@ -22,7 +22,10 @@ top-09   c5c8b28  RTL with the SAD's read stage, placement and a
                   global-route probe
 top-10   c5c8b28  as top-09 with a trial floorplan of the south strip
                   (not committed), placement and probe
-top-11   cdc2ecd  as top-09 with TopMetal1 open over the lanes
+top-11   cdc2ecd  as top-09 with TopMetal1 open over the lanes, clock
+                  tree and a probe on its database
+top-12   e15fd31  as top-11 with a placement density of 0.45, placement
+                  and a probe
 =======  =======  ====================================================
 
 The global route stage now derates Metal2 by 0.65, as in the lane, since
@@ -138,9 +141,36 @@ corridor, and remains the main obstacle. The next floorplan must give that
 band its own exit, or move logic out of it, without filling the corridor
 entry.
 
-6 Not run
-=========
+6 Placement density
+===================
+
+Run top-12 placed the current RTL with the open TopMetal1 and a target
+density of 0.45 in place of 0.60, since the top's logic fills only a fifth
+of its rows and the placer had packed the motion estimator where the
+corridor meets the south strip. The probe on its placed database, like
+run top-09's, gave the figures below.
+
+=========================  ===========  ===========
+Placed database            top-09       top-12
+=========================  ===========  ===========
+Placed setup               +0.008 ns    +0.464 ns
+Standard-cell area         946,542 um2  943,014 um2
+Overflow after ten rounds  2,961        1,748
+On gcells with capacity    2,126        1,491
+Over the lanes             835          257
+=========================  ===========  ===========
+
+Both the density and the open TopMetal1 changed between the two runs, so
+their shares are not separated. The density of 0.45 is the top's setting
+from commit e15fd31 on. The overflow left still lies where the first
+logic band meets the corridor (x = 1,750 to 2,250 um, y = 250 to 750 um)
+and in the north strip's west part.
+
+7 Not run
+==========
 
 Detailed routing, fill, GDS and the top's sign-off run did not run, since
-no global route converged. The scan shift simulation and the floorplan
+no global route converged. A global route stage on run top-11's database
+was started and stopped after two minutes to free the cores for run
+top-12. The scan shift simulation and the floorplan
 check were not run on the placed databases of runs top-08 to top-11.

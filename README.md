@@ -24,8 +24,8 @@ which rebuilt the lane from an empty build folder with the flow of commit
 figures equal those of run lane-03, and the lane's RTL is unchanged since
 commit fc380f9. The function figures come from commit c5c8b28. The top's
 RTL changed in commits 225305d (the tile base vector) and c5c8b28 (the
-SAD's read stage and the dispatcher's margin bounds). Run top-11 holds the
-current RTL and flow (commit cdc2ecd), run top-08 the RTL of commit
+SAD's read stage and the dispatcher's margin bounds). Runs top-11 and top-12 hold the
+current RTL (commits cdc2ecd and e15fd31), run top-08 the RTL of commit
 225305d. The project is
 **not signed off**: the lane passed sign-off in run lane-03, and its
 rebuild failed only the record check, on the bench figures of the new lane
@@ -39,9 +39,9 @@ clock tree, but its global routing does not yet converge.
 | Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run, the top is not routed | none |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
-| Placed slow-corner slack, top | no worse than -0.48 ns | +0.008 ns | top-11 |
+| Placed slow-corner slack, top | no worse than -0.48 ns | +0.464 ns | top-12 |
 | Top after the clock tree | | setup -0.138 ns, hold -1.068 ns (fast, repair stopped) | top-11 |
-| Global route, top | no overflow | 18,911 after 30 rounds (stopped); probe of the current RTL 7,591 after 10 rounds | top-08, top-11 |
+| Global route, top | no overflow | 18,911 after 30 rounds (stopped); probes of the current RTL after 10 rounds: 7,591 on the clock tree at density 0.60, 1,748 placed at 0.45 | top-08, top-11, top-12 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
@@ -79,7 +79,9 @@ Open, each listed in signoff/pending or below:
   overflow over the lanes, which the abstract's open TopMetal1 now lets
   them cross (runs top-08 to top-11, runs/top_08_route.rst). A trial
   floorplan that opens the band at its west end moved the overflow rather
-  than removing it.
+  than removing it. A placement density of 0.45 (run top-12) left 1,748
+  overflow after ten probe rounds, most of it still where that band meets
+  the corridor; the clock tree and global route stages have not run on it.
 - After the top's clock tree (run top-11) setup is -0.138 ns, and hold
   repair stopped at -1.068 ns at the fast corner on the paths from the
   lanes and the collector to the link registers.
