@@ -22,6 +22,10 @@ set cts_buffer_distance  400
 set cts_macro_cluster_size     4
 set cts_macro_cluster_diameter 300
 
+# The regions' trees are evened out by buffers at the start of the early
+# branches, each worth about this much at the slow corner.
+set cts_delay_step       0.09
+
 # ============================================================================
 # Margins
 # ============================================================================

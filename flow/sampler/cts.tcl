@@ -36,11 +36,13 @@ foreach {cell reason} $kit_clock_cells {
 }
 
 repair_clock_inverters
+source flow/sampler/clock_trunk.tcl
 
-# The lane clock pins are sinks with the insertion delay of the lane's
-# timing view (min and max clock tree path), so the builder clocks them
-# that much ahead of the top's registers.
+# Within a region the lane clock pins are sinks with the insertion delay of
+# the lane's timing view (min and max clock tree path), so the builder
+# clocks them that much ahead of the region's registers.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets] \
   -root_buf $cts_root_buffer \
   -buf_list $tree_buffers \
   -sink_clustering_enable \
@@ -58,6 +60,9 @@ detailed_placement -max_displacement $legalize_distance
 set ::clock_tree_built 1
 read_sdc $top_sdc
 
+balance_regions $cts_delay_step
+detailed_placement -max_displacement $legalize_distance
+read_sdc $top_sdc
 estimate_parasitics -placement
 report_stage 4_1_cts_tree
 
