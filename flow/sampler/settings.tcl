@@ -15,10 +15,10 @@ set keepout_x         0.2
 set keepout_y         0.3
 set lane_channel      30.0
 set corridor          90.0
-set north_strip       200.0
+set north_strip       300.0
 set core_margin       17.5
 set sram_band         130.0
-set port_band         185.0
+set port_band         265.0
 set sram_gap          20.0
 set row_halo          4.0
 set clock_pin_offset  10.0
