@@ -11,7 +11,7 @@ Sampler integration notes
 
 The sampler is delivered as one hard block, ``sampler``, with four placed
 instances of the hardened partition ``sampler_lane`` inside it. It is a
-1.6:1 rectangle of 5,256 x 3,285 um with a PLL keep-out in its southwest
+1.6:1 rectangle of 5,544 x 3,465 um with a PLL keep-out in its southwest
 corner. Its ports, formats and registers are defined in the
 sampler interface, and its structure and budgets in the sampler
 specification.
@@ -50,8 +50,8 @@ chains of at most 800 flip-flops on ``scan_in[43:0]`` and
 3 Keep-out
 ==========
 
-The southwest corner, 20% of the die width by 30% of its height (1,051.2
-x 985.5 um), is reserved for the PLL. The block places no cells there and
+The southwest corner, 20% of the die width by 30% of its height (1,108.8
+x 1,039.5 um), is reserved for the PLL. The block places no cells there and
 routes no wiring below TopMetal2 over it. Only the block's TopMetal2 power
 straps cross it. The chip's PLL and its wiring may use every layer up to
 TopMetal1 in this area.

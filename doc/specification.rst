@@ -454,16 +454,23 @@ design review, DR-8).
 Two rules size the die, and the larger decides. The width rule gives the
 keep-out 0.2 W and the corridor (90 um), both lane columns, their channel
 and the margin the rest, so W = (2 x lane width + 30 + 90 + margin) / 0.8.
-The height rule stacks the margins, the north strip (200 um), both lane
+The height rule stacks the margins, the north strip (300 um), both lane
 rows, their channel and a south strip, and W = 1.6 H. The south strip holds
 two rows of 512x64 macros (784.48 x 191.34 um) that face each other across
-a logic band of 130 um, and a band of 185 um between the upper row and the
-south lanes' ports. At the plan's lane
+a logic band of 130 um, and a port band of 265 um between the upper row
+and the south lanes' ports. At the plan's lane
 of 1,610 x 815 um the width rule decides and gives 4,200 x 2,625 um. At the
 implemented lane of 1,613.76 x 1,156.68 um the height rule decides, so the
-die is 5,256 x 3,285 um and the keep-out 1,051.2 x 985.5 um. The corridor
-between the keep-out and the south lanes then grows to about 930 um, which
-holds the west column's logic.
+die is 5,544 x 3,465 um and the keep-out 1,108.8 x 1,039.5 um. The corridor
+between the keep-out and the south lanes then grows to about 1,160 um,
+which holds the west column's logic.
+
+The north strip and the port band are the only channels in which the top's
+buses can run east to west round the lane cluster. With a 200 um north
+strip and a 185 um port band (die 5,256 x 3,285 um) a ten-round global
+route probe after the clock tree left 8,675 overflow, most of it where the
+north strip meets the west column. With 300 um and 265 um it left 668
+(runs top-13 and top-17).
 
 The larger die is a change of the plan's floorplan, caused by the lane's
 size. The requirements fix only the outline's aspect ratio and the
@@ -481,12 +488,12 @@ Lane cluster     2 x 2 lanes in the north-east, 30 um channels. The north lanes
                  (``u_lane0``, ``u_lane1``) are flipped so that their macros meet
                  the south lanes' macros back to back on the centre line. Their
                  ports face north, and the south lanes' ports face south.
-North strip      About 200 um: tile and reference ingress, tile broadcast, link
+North strip      About 300 um: tile and reference ingress, tile broadcast, link
                  registers for the north lanes and the east-west buses.
 West column      Above the keep-out: clock entry, reset synchronizers, address and
                  luma ingress and the tile dispatcher.
 Corridor         Between the keep-out and the south lanes, for the buses from
-                 the west column to the south strip: planned 90 um, about 930 um
+                 the west column to the south strip: planned 90 um, about 1,160 um
                  on the implemented die, where it also holds the west column's
                  logic.
 South strip      East of the corridor: the vector store's four 512x64 macros
@@ -496,7 +503,7 @@ South strip      East of the corridor: the vector store's four 512x64 macros
                  south lanes' ports and their link registers. The register
                  slave and the south pins lie east of the vector store, and the
                  collector at the east end next to the pixel pins.
-PLL keep-out     Southwest corner, 1,051.2 x 985.5 um: placement blockage and routing
+PLL keep-out     Southwest corner, 1,108.8 x 1,039.5 um: placement blockage and routing
                  blockage on Metal1 to TopMetal1. Only TopMetal2 power straps
                  cross it.
 ===============  ==================================================================
@@ -526,9 +533,19 @@ drops add.
 
 The core clock ``clk`` runs at 103.95 MHz (7/5 of the 74.25 MHz video
 reference, from the PLL), so one line of the video raster is 3,080 cycles.
-Its tree starts at the west entry just above the keep-out and drives the
-top's registers and the four lane clock pins, which are balanced against
-the insertion delay of the lane's timing view. The AHB clock ``hclk`` runs
+It enters on the west edge just above the keep-out. The top's sinks lie
+in three regions round the lane cluster: the north strip, the south strip
+with its port band, and the west column. A buffered trunk runs from the
+entry east along the keep-out's top edge to a hub at the corridor, and from
+the hub through the west column and the corridor to a root in each region
+and to the clock pins of the north and of the south lanes. The tree
+builder makes one tree under each region root and under each clock gate.
+The trunk's branches are then evened out with buffers next to the hub, so
+that the mean slow-corner arrival at each region's registers, and at the
+lanes' registers (lane clock pin plus the insertion delay of the lane's
+timing view), is the same within one buffer step (about 0.1 ns). One tree
+over the whole die put branch points inside the lanes and gave 3 ns of
+spread. The AHB clock ``hclk`` runs
 at 100 MHz, asynchronous to ``clk``, and enters on the south edge. Both
 modes are timed at the slow corner (1.08 V, 125 C) and at the fast corner,
 with 5% OCV, 0.29 ns setup uncertainty and 50 ps hold uncertainty. In shift

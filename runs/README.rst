@@ -11,9 +11,11 @@ below gives the stage each reached and its figures at the slow corner (hold
 at the fast corner after the clock tree, and at the slow corner before it,
 with ideal clocks). Area is standard-cell area. The overflow of runs
 top-05 and top-06 comes from a global route that was stopped after two and
-ten rounds, and those of runs top-09 to top-12 from probes of ten rounds
-that allow congestion (run top-11's on its clock tree database). Run top-08's figures are those of its first global
-route, before repair. signoff.csv holds the figures of the last recorded whole
+ten rounds, and those of runs top-09 to top-17 from probes of ten rounds
+that allow congestion, on the clock tree database where the stage says so.
+Run top-08's figures are those of its first global route, before repair,
+and run top-14's setup is that of its placement before repair, where the
+run was stopped. signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
 
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
@@ -35,6 +37,13 @@ top-09   c5c8b28  top      probe route  +0.008    0         -0.477   2,961     n
 top-10   c5c8b28  top      probe route  -0.137    -1.344    -0.475   6,052     n/a      948,361
 top-11   cdc2ecd  top      clock tree   -0.138    -0.149    -1.068   7,591     n/a      946,542
 top-12   e15fd31  top      probe route  +0.464    0         -0.460   1,748     n/a      943,014
+top-12   e15fd31  top      clock tree   -0.656    -35.406   -1.868   11,579    n/a      n/a
+top-13   9465794  top      clock tree   -0.015    -0.015    +0.061   8,675     n/a      n/a
+top-14   9465794  top      placed       -6.233    n/a       n/a      n/a       n/a      n/a
+top-15   9465794  top      clock tree   -2.004    -8.484    +0.040   105,068   n/a      n/a
+top-16   9465794  top      clock tree   -4.803    -180.471  -0.034   95,289    n/a      n/a
+top-17   6861ea0  top      placed       +0.079    0         -0.479   n/a       n/a      945,867
+top-17   6861ea0  top      clock tree   -0.294    -1.104    +0.072   668       n/a      n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -59,3 +68,6 @@ Records:
   derating, the logic band trapped between the macro rows, a trial
   floorplan, TopMetal1 opened over the lanes and a lower placement
   density (runs top-08 to top-12)
+* top_13_clock.rst: the top's clock tree by region with a trunk round the
+  lanes, the merged strip registers, a fence for the SAD and the taller
+  die (runs top-13 to top-17, and run top-12's clock tree stage)

@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Placed top with its four lanes and two macro rows (run top-11)](runs/top_11_place.png)
+![Placed top with its four lanes and two macro rows (run top-17)](runs/top_17_place.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -22,15 +22,14 @@ the commit of every run. The figures of the lane come from run lane-04,
 which rebuilt the lane from an empty build folder with the flow of commit
 87ad7d1 and judged it with the lane cases of commit 225305d. Its layout
 figures equal those of run lane-03, and the lane's RTL is unchanged since
-commit fc380f9. The function figures come from commit c5c8b28. The top's
-RTL changed in commits 225305d (the tile base vector) and c5c8b28 (the
-SAD's read stage and the dispatcher's margin bounds). Runs top-11 and top-12 hold the
-current RTL (commits cdc2ecd and e15fd31), run top-08 the RTL of commit
-225305d. The project is
-**not signed off**: the lane passed sign-off in run lane-03, and its
-rebuild failed only the record check, on the bench figures of the new lane
-cases, which were then recorded again. The top has been taken through its
-clock tree, but its global routing does not yet converge.
+commit fc380f9. The function figures come from commit c5c8b28, whose RTL
+is the current one. The top's figures come from run top-17, which built
+the top with commit 6861ea0's flow (clock trunk by region, die of 5,544 x
+3,465 um) through its clock tree. The project is **not signed off**: the
+lane passed sign-off in run lane-03, and its rebuild failed only the
+record check, on the bench figures of the new lane cases, which were then
+recorded again. The top has been taken through its clock tree and global
+route, but not yet through detailed routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,16 +38,16 @@ clock tree, but its global routing does not yet converge.
 | Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run, the top is not routed | none |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
-| Placed slow-corner slack, top | no worse than -0.48 ns | +0.464 ns | top-12 |
-| Top after the clock tree | | setup -0.138 ns, hold -1.068 ns (fast, repair stopped) | top-11 |
-| Global route, top | no overflow | 18,911 after 30 rounds (stopped); probes of the current RTL after 10 rounds: 7,591 on the clock tree at density 0.60, 1,748 placed at 0.45 | top-08, top-11, top-12 |
+| Placed slow-corner slack, top | no worse than -0.48 ns | +0.079 ns | top-17 |
+| Top after the clock tree | | setup -0.294 ns, hold +0.072 ns (fast) | top-17 |
+| Global route, top | no overflow | probe after 10 rounds on the clock tree database: 668 (8,675 on the smaller die) | top-17, top-13 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
 | Scan chains | at most 800 flops, one domain | 44 chains: lanes 674 to 675, top up to 703 (clk) and 95 (hclk), all shifted | top-07 |
 | Static IR drop, lane share | 1.5% | 0.06% | lane-03 |
 | DRC and LVS, lane | clean | clean (extra rules left out, as at a release) | lane-04 |
-| Die | 1.6:1, keep-out 20% x 30% | 5,256 x 3,285 um, keep-out 1,051.2 x 985.5 um | top-08 |
+| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-17 |
 | Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-04 |
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
 | Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
@@ -71,20 +70,20 @@ stage margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's detailed routing, fill, GDS and sign-off run. Global routing
-  of the top does not converge with the lane's derating on Metal2: the
-  logic band between the two macro rows reaches the rest of the core only
-  through 20 um gaps and the corridor, and 607 nets cross there. Nets that
-  the tree builder and the resizer string across the lane cluster add
-  overflow over the lanes, which the abstract's open TopMetal1 now lets
-  them cross (runs top-08 to top-11, runs/top_08_route.rst). A trial
-  floorplan that opens the band at its west end moved the overflow rather
-  than removing it. A placement density of 0.45 (run top-12) left 1,748
-  overflow after ten probe rounds, most of it still where that band meets
-  the corridor; the clock tree and global route stages have not run on it.
-- After the top's clock tree (run top-11) setup is -0.138 ns, and hold
-  repair stopped at -1.068 ns at the fast corner on the paths from the
-  lanes and the collector to the link registers.
+- The top's detailed routing, fill, GDS and sign-off run. The top's
+  buses run east to west only in the north strip and the port band, and
+  with 200 and 185 um there global routing did not converge (runs top-08
+  to top-13). A clock tree by region, whose trunk runs round the lanes,
+  took the tree's nets off the lanes and brought hold after the tree from
+  -1.868 ns to +0.061 ns (run top-13). A die of 5,544 x 3,465 um with a
+  300 um north strip and a 265 um port band left 668 overflow after ten
+  probe rounds (run top-17), and the global route stage runs on it. A
+  fence for the SAD and separate strip registers were tried and dropped
+  (runs top-14 to top-16, runs/top_13_clock.rst).
+- Within each clock region the latency still spreads over about 1.2 to
+  1.6 ns, because the tree builder does not balance a clock gate's tree
+  against the ungated registers when it is given the gated nets, and hold
+  repair inserts about 3,600 buffers.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   every check, is written but has not yet run through. It does not yet
   take the lane's ECO stage.
