@@ -13,7 +13,8 @@ with ideal clocks). Area is standard-cell area. The overflow of runs
 top-05 and top-06 comes from a global route that was stopped after two and
 ten rounds, and those of runs top-09 to top-17 from probes of ten rounds
 that allow congestion, on the clock tree database where the stage says so.
-Run top-08's figures are those of its first global route, before repair,
+Run top-08's row and run top-17's first-route row give the figures of
+the global route stage's first route, before its repair,
 and run top-14's setup is that of its placement before repair, where the
 run was stopped. signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
@@ -44,6 +45,7 @@ top-15   9465794  top      clock tree   -2.004    -8.484    +0.040   105,068   n
 top-16   9465794  top      clock tree   -4.803    -180.471  -0.034   95,289    n/a      n/a
 top-17   6861ea0  top      placed       +0.079    0         -0.479   n/a       n/a      945,867
 top-17   6861ea0  top      clock tree   -0.294    -1.104    +0.072   668       n/a      n/a
+top-17   6861ea0  top      first route  -5.811    -248.700  -0.322   2         n/a      n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:

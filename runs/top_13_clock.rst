@@ -174,6 +174,19 @@ link into ``g_link[1]`` and a result bit into ``g_link[3]``. The die of
 route stage on run top-13's database was stopped after 23 of its 30
 rounds to free the cores for run top-17's.
 
+Run top-17's global route stage ran its first route for 30 rounds in
+21 minutes and ended with 2 overflow on Metal5::
+
+    Metal2          815437        207697           25.47%             0 /  0 /  0
+    Metal3         1974916        533221           27.00%             0 /  0 /  0
+    Metal5         2721359        389152           14.30%             1 /  0 /  2
+    Total          7920612       1452913           18.34%             1 /  0 /  2
+
+On its parasitics setup read -5.811 ns (TNS -248.7 ns) and hold -0.322 ns
+before the stage's repair. The worst paths end in cells of the smallest
+size that drive long wires, such as a ``sg13g2_nand2_1`` with 0.212 pF and
+1.97 ns of slew on the estimator's path to the vector store.
+
 7 Not run
 =========
 

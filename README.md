@@ -28,8 +28,8 @@ the top with commit 6861ea0's flow (clock trunk by region, die of 5,544 x
 3,465 um) through its clock tree. The project is **not signed off**: the
 lane passed sign-off in run lane-03, and its rebuild failed only the
 record check, on the bench figures of the new lane cases, which were then
-recorded again. The top has been taken through its clock tree and global
-route, but not yet through detailed routing.
+recorded again. The top has been taken through its clock tree, and its
+global route ends with 2 overflow. Its detailed routing has not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ route, but not yet through detailed routing.
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | +0.079 ns | top-17 |
 | Top after the clock tree | | setup -0.294 ns, hold +0.072 ns (fast) | top-17 |
-| Global route, top | no overflow | probe after 10 rounds on the clock tree database: 668 (8,675 on the smaller die) | top-17, top-13 |
+| Global route, top | no overflow | 2 after the first route's 30 rounds (setup -5.811 ns before the stage's repair); probe after 10 rounds: 668 (8,675 on the smaller die) | top-17, top-13 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
@@ -77,7 +77,7 @@ Open, each listed in signoff/pending or below:
   took the tree's nets off the lanes and brought hold after the tree from
   -1.868 ns to +0.061 ns (run top-13). A die of 5,544 x 3,465 um with a
   300 um north strip and a 265 um port band left 668 overflow after ten
-  probe rounds (run top-17), and the global route stage runs on it. A
+  probe rounds and 2 after the first route's 30 rounds (run top-17). A
   fence for the SAD and separate strip registers were tried and dropped
   (runs top-14 to top-16, runs/top_13_clock.rst).
 - Within each clock region the latency still spreads over about 1.2 to
