@@ -187,8 +187,17 @@ before the stage's repair. The worst paths end in cells of the smallest
 size that drive long wires, such as a ``sg13g2_nand2_1`` with 0.212 pF and
 1.97 ns of slew on the estimator's path to the vector store.
 
+The stage's electrical repair inserted 241 buffers, its timing repair
+brought setup from -3.018 ns to +0.043 ns (one endpoint left below the
+0.05 ns margin), and hold repair stopped at -0.057 ns, TNS -0.077 ns
+(RSZ-0064, 3 hold buffers). The router then found 1,167 antenna
+violations, inserted 1,366 jumpers and 326 diodes, and was still in its
+antenna rounds when this record was written, so the stage's saved
+database and its final report do not exist yet.
+
 7 Not run
 =========
 
-Run top-14 stopped in its placement stage. Detailed routing, fill, GDS
-and the top's sign-off run have not run on any of these databases.
+Run top-14 stopped in its placement stage. Run top-17's global route
+stage had not ended. Detailed routing, fill, GDS and the top's sign-off
+run have not run on any of these databases.

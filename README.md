@@ -40,7 +40,7 @@ global route ends with 2 overflow. Its detailed routing has not run.
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | +0.079 ns | top-17 |
 | Top after the clock tree | | setup -0.294 ns, hold +0.072 ns (fast) | top-17 |
-| Global route, top | no overflow | 2 after the first route's 30 rounds (setup -5.811 ns before the stage's repair); probe after 10 rounds: 668 (8,675 on the smaller die) | top-17, top-13 |
+| Global route, top | no overflow | 2 after the first route's 30 rounds; the stage's repair then reached setup +0.043 ns and hold -0.057 ns (antenna rounds not ended); probe after 10 rounds: 668 (8,675 on the smaller die) | top-17, top-13 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
