@@ -21,10 +21,11 @@ workload         rotating, zooming sequence, every pixel; prints
 spin30           30 degree spin at unity zoom, a measured limit (DR-15)
 core_reset       ``rst_n`` alone in mid-traffic, restart at a field (DR-9),
                  a read and a write in the first ``hclk`` cycles after
-                 the release, and ``rst_n`` between the first reference
+                 the release, ``rst_n`` between the first reference
                  beat and the first luma beat, with both streams restarted
                  at a matching pair of fields and every vector read back
-                 (SR-2)
+                 (SR-2), then both resets and the mixed_tiles case in test
+                 mode
 ahb_reset        ``hresetn`` alone in mid-traffic and during a transfer, and
                  a write and a read whose address phase ends at the first
                  ``hclk`` edge after the release (SR-3)
@@ -52,6 +53,16 @@ after every group. The bench's AHB master sees ``hready`` as a fabric
 multiplexer gives it: the sampler's ``hreadyout`` during the data phase of a
 transfer to the sampler, and otherwise, in reset too, the default slave's
 high level.
+
+Every run holds ``scan_en`` and ``test_mode`` at 0 except the end of
+core_reset, which sets ``test_mode`` to 1 with ``scan_en`` at 0. It counts
+the ``clk`` edges from a release of ``rst_n`` to the rise of each stream
+ready, once in functional mode and once in test mode. Because test mode
+bypasses the two-flop reset synchronizer, every ready must rise two edges
+sooner in test mode. The phase also checks the stream readies, ``pix_valid``,
+``hreadyout`` and ``hresp`` while both resets are low, the register reset
+values, a read in the first ``hclk`` cycle after ``rst_n`` rises, the first
+write and read after ``hresetn``, and every pixel of the mixed_tiles case.
 
 The lane bench runs latency_90 and latency_20 (DR-2 and DR-3, every
 request's latency at most 18 cycles), mixed and mixed_fast (loads against
@@ -135,17 +146,6 @@ top     10      register reads always beat the  Neither access writes, so both o
                                                 recently granted reader first, whereas the
                                                 concurrency table of the interface states a
                                                 fixed order.
-top     22      reset synchronizer not          The mutated select is the one fed by
-                bypassed in test mode           ``rst_n``, although the tool names the AHB
-                                                instance, which shares the source line. In
-                                                test mode the core then leaves reset two
-                                                ``clk`` edges after ``rst_n`` rises instead of
-                                                at once. The stream readies rise and the AHB
-                                                slave sees the core's reset end two cycles
-                                                later, and the interface leaves both times
-                                                free. The AHB instance alone would change
-                                                only the wait states of the first transfer
-                                                after ``hresetn``.
 top     107     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a context
                 wait for its field A data       already wait for its field A data, and that
                                                 flag stays set until the context is freed
@@ -153,10 +153,15 @@ top     107     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a c
                                                 always holds where it is tested.
 ======  ======  ==============================  ============================================
 
-Tracing survivor 22 showed a miss that no mutant stands for. A register
-transfer offered in the first ``hclk`` cycle after ``rst_n`` rises was
-answered with ERROR, whereas section 9.6 of the sampler interface gives
-OKAY after wait states. The core_reset and handshake runs used to retry
+Mutant 22 (reset synchronizer not bypassed in test mode) survived while no
+run set ``test_mode``, and the core_reset run now catches it. The tool names
+the AHB instance, but the mutated select is the one fed by ``rst_n``, which
+shares the source line. In test mode the core then leaves reset two ``clk``
+edges after ``rst_n`` rises, and every stream ready rises as late as in
+functional mode. Tracing the survivor showed a miss that no mutant stands
+for. A register transfer offered in the first ``hclk`` cycle after ``rst_n``
+rises was answered with ERROR, whereas section 9.6 of the sampler interface
+gives OKAY after wait states. The core_reset and handshake runs used to retry
 such transfers. They now offer reads and writes one ``hclk`` cycle before
 and 0 to 3 cycles after the release and fail on ERROR or a wrong value, and
 with the RTL of that time both runs failed. The register slave now waits

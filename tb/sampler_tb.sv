@@ -111,12 +111,11 @@ module sampler_tb;
   logic         hresp;
 
   logic         scan_en;
-  logic         test_mode;
+  logic         test_mode = 1'b0;
   logic [43:0]  scan_in;
   logic [43:0]  scan_out;
 
   assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in   = '0;
 
   sampler dut (
@@ -1073,6 +1072,106 @@ module sampler_tb;
       fail($sformatf("FIELD_COUNT reads %0d after the restart, %0d fields sent", fields_done, luma_fields));
     check_fallback_register("after the restart");
     check_vectors("after the restart");
+
+    test_mode_resets();
+  endtask
+
+  // Counts the clk edges from a release of rst_n, just after an edge, to the
+  // first edge after which each stream ready is high. The producers stay held.
+  task automatic ready_delays(output int delay [4]);
+    logic [3:0] ready;
+
+    for (int i = 0; i < 4; i++)
+      delay[i] = 0;
+    @(posedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    for (int edges = 1; edges <= 32; edges++) begin
+      @(posedge clk);
+      #1;
+      ready = {addr_ready, luma_tready, ref_tready, tile_tready};
+      for (int i = 0; i < 4; i++)
+        if (delay[i] == 0 && ready[i] === 1'b1)
+          delay[i] = edges;
+    end
+  endtask
+
+  // Both resets in test mode, then traffic
+  task automatic test_mode_resets();
+    string ready_name [4];
+    int    functional [4];
+    int    bypassed [4];
+    int    status;
+    logic [31:0] data;
+
+    ready_name[0] = "tile_tready";
+    ready_name[1] = "ref_tready";
+    ready_name[2] = "luma_tready";
+    ready_name[3] = "addr_ready";
+
+    // Release timing in functional mode
+    ahb_write(REG_SCRATCH, 32'h7E57_0DE5);
+    ahb_write(REG_MARGIN, 32'd5);
+    #1.3;
+    assert_core_reset();
+    wait_clk(8);
+    ready_delays(functional);
+
+    // Both resets asserted in test mode
+    wait_clk(4);
+    test_mode = 1'b1;
+    wait_clk(4);
+    #1.3;
+    assert_core_reset();
+    hresetn = 1'b0;
+    wait_clk(4);
+    wait_hclk(2);
+    if (tile_tready !== 1'b0 || ref_tready !== 1'b0 || luma_tready !== 1'b0 || addr_ready !== 1'b0 ||
+        pix_valid !== 1'b0)
+      fail($sformatf("test mode reset: readies tile %b reference %b luma %b address %b, pix_valid %b",
+                     tile_tready, ref_tready, luma_tready, addr_ready, pix_valid));
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("test mode reset: hreadyout %b hresp %b, expected 1 and 0", hreadyout, hresp));
+
+    release_ahb_reset();
+    ahb_access(1'b0, REG_ID, 32'h0, data, status);
+    if (status != AHB_ERROR)
+      fail($sformatf("test mode, read during core reset: %s, expected ERROR", status_name(status)));
+    wait_clk(4);
+
+    // The two synchronizer flops are bypassed, so every ready rises two
+    // edges sooner than after a release in functional mode.
+    fork
+      ready_delays(bypassed);
+      begin
+        @(posedge rst_n);
+        ahb_near_release(1'b0, REG_SCRATCH, 32'h0, 32'h0, {release_offset(0), " in test mode"});
+      end
+    join
+    for (int i = 0; i < 4; i++) begin
+      $display("%s rises %0d clk edges after rst_n in functional mode, %0d in test mode",
+               ready_name[i], functional[i], bypassed[i]);
+      if (functional[i] == 0 || bypassed[i] == 0)
+        fail($sformatf("%s still low 32 clk edges after rst_n rose", ready_name[i]));
+      else if (bypassed[i] != functional[i] - 2)
+        fail($sformatf("test mode: %s rises %0d clk edges after rst_n, expected %0d", ready_name[i],
+                       bypassed[i], functional[i] - 2));
+    end
+
+    // Registers and first transfers after hresetn in test mode
+    test_registers_at_reset();
+    first_after_ahb_reset(1'b1, 32'h7E57_1F57);
+    ahb_expect(REG_SCRATCH, 32'h7E57_1F57, "test mode, SCRATCH written in the first hclk cycle after hresetn");
+    first_after_ahb_reset(1'b0, 32'h7E57_1F57);
+
+    // Traffic in test mode
+    load_case("mixed_tiles");
+    apply_settings();
+    clear_counters();
+    run_streams(1 << 30);
+    check_all_pixels_seen();
+    check_pixels_register("after the case in test mode");
+    check_fallback_register("after the case in test mode");
   endtask
 
   // AHB reset in mid-traffic

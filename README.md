@@ -52,8 +52,8 @@ global route ends with 2 overflow. Its detailed routing has not run.
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
 | Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
 | Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | 63 of 200 outside, lane | stage_margins |
-| Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20; 27/30 and 19/20 | function runs (commit c5c8b28) |
-| Coverage, lines and branches | 90% | lane 100% and 100%; top 99.315% and 98.909% | function runs (commit c5c8b28) |
+| Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20 (commit c5c8b28); 28/30 and 19/20 (top bench with its test-mode phase) | function runs |
+| Coverage, lines and branches | 90% | lane 100% and 100% (commit c5c8b28); top 99.315% and 99.091% (top bench with its test-mode phase) | function runs |
 
 ## Closed and open
 
@@ -96,15 +96,14 @@ Open, each listed in signoff/pending or below:
 - `flat_timing`: needs the routed top.
 - Sizes: the lane is 1.7 times and the top 2.5 to 3.9 times the cell
   estimates, so the die is larger than planned (specification, section 7).
-- Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10,
-  22 and 107 (doc/verification.rst gives the reason for each; lane 90 and
+- Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10
+  and 107 (doc/verification.rst gives the reason for each; lane 90 and
   92 are not reached and not proven unreachable).
 - Throughput: single points of the sequence between 15 and 30 degrees lie
   at 0.68 to 0.70 pixels per cycle in the bank cycle model (the sequence
   as a whole gives 0.775).
 - Hold at the signed-off lane's fast corner has 5.5 ps of margin. The ECO
   result raises it to 52 ps but is not yet the lane that the top places.
-- The top bench has no run in test mode.
 - RTL freeze is not declared.
 
 ## Building and testing
