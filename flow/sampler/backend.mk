@@ -2,7 +2,7 @@
 # backend.mk    Top stages from clock tree to GDS and sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-signoff
+.PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-eco top-eco-signoff
 
 TOP_BACKEND = flow/sampler/backend_settings.tcl flow/sampler_lane/report.tcl
 
@@ -65,3 +65,44 @@ TOP_SIGNOFF = $(BUILD)/signoff/sampler
 
 top-signoff: $(TOP)/6_final.gds
 	signoff run signoff/sampler.toml -j $(TOP_THREADS) --out $(TOP_SIGNOFF)
+
+# ============================================================================
+# ECO
+# ============================================================================
+#
+# The ECO reads the routed top and the parasitics of its last sign-off run,
+# and writes 6_1_eco.odb with its DEF and netlist. A copy of the top's
+# configuration judges it, and its [frozen] table holds it to the routed
+# database. The 6_final files stay as they are.
+
+TOP_ECO_SIGNOFF = $(BUILD)/signoff/top_eco
+TOP_ECO_CONFIG  = $(TOP)/eco/sampler.toml
+
+$(TOP)/6_1_eco.odb: $(TOP)/6_final.odb flow/sampler/eco.tcl $(TOP_BACKEND)
+	@start=$$(date +%s); \
+	SPEF_DIR=$(TOP_SIGNOFF)/parasitics $(TOP_OPENROAD) flow/sampler/eco.tcl \
+	  > $(TOP)/logs/6_1_eco.log 2>&1 || { tail -20 $(TOP)/logs/6_1_eco.log; exit 1; }; \
+	echo "top 6_1_eco: $$(( $$(date +%s) - start )) s"
+
+$(TOP)/6_1_eco.gds: $(TOP)/6_1_eco.odb $(TOP_LANE_GDS) flow/sampler/stream.py
+	klayout -zz -r flow/sampler/stream.py \
+	  -rd def_file=$(TOP)/6_1_eco.def \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd lefs="$(TOP_STREAM_LEFS)" \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd gds_files="$(TOP_GDS_IN)" \
+	  -rd block_gds_files="$(abspath $(TOP_LANE_GDS))" \
+	  -rd out_file=$@ > $(TOP)/logs/6_1_eco_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_1_eco_gds.log; exit 1; }
+
+top-eco: $(TOP)/6_1_eco.gds
+
+$(TOP_ECO_CONFIG): signoff/sampler.toml
+	@mkdir -p $(dir $@)
+	sed -e 's|^odb .*|odb   = "$(TOP)/6_1_eco.odb"|' \
+	    -e 's|^gds .*|gds   = "$(TOP)/6_1_eco.gds"|' $< > $@
+	printf '%s\n' '' '[frozen]' \
+	  'start = "$(TOP)/6_final.odb"' \
+	  'keep  = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]' >> $@
+
+top-eco-signoff: $(TOP)/6_1_eco.gds $(TOP_ECO_CONFIG)
+	signoff run $(TOP_ECO_CONFIG) -j $(TOP_THREADS) --out $(TOP_ECO_SIGNOFF)

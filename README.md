@@ -52,8 +52,16 @@ global route ends with 2 overflow. Its detailed routing has not run.
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
 | Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
 | Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | 63 of 200 outside, lane | stage_margins |
-| Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20 (commit c5c8b28); 28/30 and 19/20 (top bench with its test-mode phase) | function runs |
-| Coverage, lines and branches | 90% | lane 100% and 100% (commit c5c8b28); top 99.315% and 99.091% (top bench with its test-mode phase) | function runs |
+| Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20 (commit c5c8b28); 28/30 and 19/20 (commit 1799802) | function runs |
+| Coverage, lines and branches | 90% | lane 100% and 100% (commit c5c8b28); top 99.315% and 99.091% (commit 1799802) | function runs |
+
+## RTL freeze
+
+The RTL is frozen at commit c5c8b28, tagged `rtl-freeze`. The runs since
+then called for no RTL change: the one candidate, a separate load register
+for each strip, needs a pipeline stage in the load protocol and was dropped
+(run top-14). From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit states it.
 
 ## Closed and open
 
@@ -104,7 +112,6 @@ Open, each listed in signoff/pending or below:
   as a whole gives 0.775).
 - Hold at the signed-off lane's fast corner has 5.5 ps of margin. The ECO
   result raises it to 52 ps but is not yet the lane that the top places.
-- RTL freeze is not declared.
 
 ## Building and testing
 
