@@ -35,7 +35,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![check_antennas -report_file $reports/5_2_antennas_$round.rpt]} {
     break
   }
-  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
   global_connect
   detailed_route {*}$route_args
 }

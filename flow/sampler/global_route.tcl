@@ -132,7 +132,11 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: dont_touch cleared on $held nets"
 
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Without -allow_congestion the reroute after the first diodes tries to clear
+# the overflow that the first route left, and ran single-threaded for over
+# half an hour without end (run top-17).
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin \
+  -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
 
