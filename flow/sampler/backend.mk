@@ -4,7 +4,8 @@
 
 .PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-eco top-eco-signoff
 
-TOP_BACKEND = flow/sampler/backend_settings.tcl flow/sampler_lane/report.tcl
+TOP_BACKEND = flow/sampler/backend_settings.tcl flow/sampler_lane/report.tcl flow/sampler/clock_trunk.tcl \
+              flow/sampler/clock_fanout.tcl
 
 # stage, previous stage, script
 define top_backend_stage

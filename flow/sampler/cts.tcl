@@ -53,6 +53,8 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $cts_macro_cluster_diameter \
   -repair_clock_nets
 
+source flow/sampler/clock_fanout.tcl
+split_clock_fanout 8 $antenna_cell
 detailed_placement -max_displacement $legalize_distance
 
 # The port budgets count from the mean arrival of the built tree, so the

@@ -81,68 +81,8 @@ global_route -start_incremental
 # Clock fanout
 # ============================================================================
 
-# The tree builder gives the root buffer of some gated and hclk trees 16
-# loads, twice Liberty's fanout limit, which sign-off holds clock nets to as
-# well. Each such buffer gets a twin beside it on the same input, and the
-# twin takes the sinks of the east half. Antenna diodes count as no load.
-set fanout_limit 8
-set split_nets {}
-proc clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[[$iterm getInst] getMaster] eq $::diode} continue
-    lappend loads $iterm
-  }
-  return $loads
-}
-
-set diode [[ord::get_db] findMaster $antenna_cell]
-set twins 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads [clock_loads $net]
-  if {[llength $loads] <= $fanout_limit} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] isBlock]} {
-    puts "eco: clock net [$net getName] has [llength $loads] loads and no buffer to split"
-    continue
-  }
-
-  set ordered [lsort -real -index 0 [lmap iterm $loads {
-    list [lindex [$iterm getAvgXY] 1] $iterm
-  }]]
-  set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
-
-  set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
-  set twin_net [odb::dbNet_create $block [$net getName]_twin]
-  $twin_net setSigType CLOCK
-  foreach iterm [$driver getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal]} {
-      [$twin findITerm $pin] connect [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      [$twin findITerm $pin] connect $twin_net
-    }
-  }
-  foreach entry $moved {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  lassign [$driver getLocation] x y
-  $twin setLocation $x $y
-  $twin setOrient [$driver getOrient]
-  $twin setPlacementStatus PLACED
-  lappend split_nets $net
-  incr twins
-}
-puts "eco: $twins clock buffers split"
+source flow/sampler/clock_fanout.tcl
+set split_nets [split_clock_fanout 8 $antenna_cell]
 
 # Diodes and jumpers added at global route left a few weak drivers beyond
 # their slew limit.
