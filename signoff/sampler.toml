@@ -73,6 +73,30 @@ name   = ["*/A_DOUT*"]
 reason = "SRAM Liberty gives max_capacitance 6.4e-14 pF, a unit slip for 64 fF"
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "hsize[0]", "hsize[1]", "hsize[2]"]
+reason = "registers are 32 bits wide at word addresses, so neither the byte offset nor the transfer size is decoded (sampler interface, section 9.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is taken on htrans[1] alone, so NONSEQ and SEQ, and IDLE and BUSY, are handled alike (sampler interface, section 9.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tile_tlast"]
+reason = "the tile's beat count comes from its header, so the last-beat marker is not needed"
+
+[[allow]]
+what   = "unread_input"
+names  = ["luma_tuser", "ref_tuser"]
+reason = "field starts follow from the block and line counts, which restart with the core reset"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
