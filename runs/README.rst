@@ -16,7 +16,10 @@ that allow congestion, on the clock tree database where the stage says so.
 Run top-08's row and run top-17's first-route row give the figures of
 the global route stage's first route, before its repair,
 and run top-14's setup is that of its placement before repair, where the
-run was stopped. signoff.csv holds the figures of the last recorded whole
+run was stopped. Run top-18's routed row gives the final stage's
+figures on the flow's own extraction, and its sign-off row those of a
+sign-off run of the timing and layout checks, whose DRC column is the
+router's. signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
 
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
@@ -26,6 +29,7 @@ lane-01  ac7aff7  lane     placed       +0.012    0         -0.65    n/a       n
 lane-02  fc380f9  lane     placed       +0.564    0         -0.654   n/a       n/a      613,765
 lane-03  e36d5e9  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 lane-04  87ad7d1  lane     signed off   +0.411    0         +0.0055  0         0        671,018
+lane-05  8122c31  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -46,6 +50,9 @@ top-16   9465794  top      clock tree   -4.803    -180.471  -0.034   95,289    n
 top-17   6861ea0  top      placed       +0.079    0         -0.479   n/a       n/a      945,867
 top-17   6861ea0  top      clock tree   -0.294    -1.104    +0.072   668       n/a      n/a
 top-17   6861ea0  top      first route  -5.811    -248.700  -0.322   2         n/a      n/a
+top-18   7af9a21  top      global       -0.001    -0.001    -0.450   2         n/a      n/a
+top-18   7af9a21  top      routed       -1.122    -36.399   -0.377   0         0        1,091,100
+top-18   7af9a21  top      sign-off     -1.787    -219.6    -0.336   0         0        1,091,100
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -57,6 +64,8 @@ Records:
   recorded run
 * lane_04_rebuild.rst: the lane rebuilt from an empty build folder, with
   the same figures
+* lane_05_clean.rst: the lane from a clean checkout through ``make
+  signoff``, signed off with the same figures
 * top_01_place.rst: the first top placement, seven core chains too few
 * top_02_place.rst: the collector's slot read across the die, fixed by a
   two-stage read
@@ -73,3 +82,5 @@ Records:
 * top_13_clock.rst: the top's clock tree by region with a trunk round the
   lanes, the merged strip registers, a fence for the SAD and the taller
   die (runs top-13 to top-17, and run top-12's clock tree stage)
+* top_18_route.rst: the first routed top, its GDS and the first sign-off
+  run of its timing and layout checks

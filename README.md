@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Placed top with its four lanes and two macro rows (run top-17)](runs/top_17_place.png)
+![Routed top with its four lanes and two macro rows, before fill (run top-18)](runs/top_18_route.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -20,34 +20,37 @@ integration notes are doc/integration.rst.
 Each figure below names the run that made it, and runs/README.rst gives
 the commit of every run. The figures of the lane come from run lane-04,
 which rebuilt the lane from an empty build folder with the flow of commit
-87ad7d1 and judged it with the lane cases of commit 225305d. Its layout
-figures equal those of run lane-03, and the lane's RTL is unchanged since
-commit fc380f9. The function figures come from commit c5c8b28, whose RTL
-is the current one. The top's figures come from run top-17, which built
-the top with commit 6861ea0's flow (clock trunk by region, die of 5,544 x
-3,465 um) through its clock tree. The project is **not signed off**: the
-lane passed sign-off in run lane-03, and its rebuild failed only the
-record check, on the bench figures of the new lane cases, which were then
-recorded again. The top has been taken through its clock tree, and its
-global route ends with 2 overflow. Its detailed routing has not run.
+87ad7d1, and run lane-05, in which `make signoff` rebuilt it from a clean
+checkout of commit 8122c31 with equal figures and SIGNOFF PASS. The lane's
+RTL is unchanged since commit fc380f9. The function figures come from
+commit c5c8b28, whose RTL is the frozen one, and commit 1799802 for the
+top bench. The top's figures come from run top-18, which took run top-17's
+clock tree database (commit 6861ea0's flow, die of 5,544 x 3,465 um)
+through the global route, detailed route, fill and final stages of commit
+7af9a21 to GDS. The project is **not signed off**: the lane passes
+sign-off, and the top's first sign-off run of its timing and layout checks
+failed slack, clocks and electrical. DRC, power and IR drop have not run
+on the top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | 28 checks pass; record failed on the bench cycles and power of the new lane cases, since recorded again | lane-04 |
+| Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout through `make signoff` | lane-05 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
-| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | not run, the top is not routed | none |
+| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | timing and layout checks: 10 pass, slack, clocks and electrical fail; logic checks and LVS see the record; DRC, power, IR not run | top-18 |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | +0.079 ns | top-17 |
 | Top after the clock tree | | setup -0.294 ns, hold +0.072 ns (fast) | top-17 |
-| Global route, top | no overflow | 2 after the first route's 30 rounds; the stage's repair then reached setup +0.043 ns and hold -0.057 ns (antenna rounds not ended); probe after 10 rounds: 668 (8,675 on the smaller die) | top-17, top-13 |
+| Global route, top | no overflow | 2 after the first route's 30 rounds; setup -0.001 ns, hold -0.450 ns (fast) at the stage's end | top-18 |
+| Detailed route, top | no violation | 0 router violations, 0 antenna violations | top-18 |
+| Core clock, slow corner, OCV, top | 9.62 ns | setup -1.787 ns (414 endpoints), hold -0.336 ns (fast, 108 endpoints) | top-18 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
 | Scan chains | at most 800 flops, one domain | 44 chains: lanes 674 to 675, top up to 703 (clk) and 95 (hclk), all shifted | top-07 |
 | Static IR drop, lane share | 1.5% | 0.06% | lane-03 |
 | DRC and LVS, lane | clean | clean (extra rules left out, as at a release) | lane-04 |
-| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-17 |
+| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-18 |
 | Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-04 |
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
 | Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
@@ -72,36 +75,40 @@ testbenches (19 runs) with coverage and mutants in CI; constraints for
 `func` and `shift` at both levels; the lane flow from synthesis to GDS and
 views, rebuilt from an empty build folder with the same figures, its
 sign-off, and an ECO stage whose result passes sign-off; the top flow
-through the clock tree; the own checks (four-state
+to GDS, routed with no router or antenna violation; the own checks (four-state
 reset check, scan shift, floorplan and scan targets, RC correlation,
 stage margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's detailed routing, fill, GDS and sign-off run. The top's
-  buses run east to west only in the north strip and the port band, and
-  with 200 and 185 um there global routing did not converge (runs top-08
-  to top-13). A clock tree by region, whose trunk runs round the lanes,
-  took the tree's nets off the lanes and brought hold after the tree from
-  -1.868 ns to +0.061 ns (run top-13). A die of 5,544 x 3,465 um with a
-  300 um north strip and a 265 um port band left 668 overflow after ten
-  probe rounds and 2 after the first route's 30 rounds (run top-17). A
-  fence for the SAD and separate strip registers were tried and dropped
-  (runs top-14 to top-16, runs/top_13_clock.rst).
+- The top's sign-off. Its first run of the timing and layout checks
+  (run top-18) failed slack (setup -1.787 ns on 414 endpoints, hold
+  -0.336 ns on 108), clocks and electrical, and DRC, power and IR drop
+  have not run on the top. The macros' read data nets were held through
+  every repair stage, so 209 of their pins carry up to 631 fF against the
+  SDC's 64 fF. Ten clock tree roots have 16 loads, which the clock tree
+  stage now splits (commit 7dfa620, after this run), and the scripted
+  ECO stage (flow/sampler/eco.tcl) splits them, repairs slew and timing
+  on sign-off's parasitics and reroutes. Its result has not been judged.
 - Within each clock region the latency still spreads over about 1.2 to
   1.6 ns, because the tree builder does not balance a clock gate's tree
   against the ungated registers when it is given the gated nets, and hold
-  repair inserts about 3,600 buffers.
+  repair inserts about 3,600 buffers. Sign-off measures it as port
+  registers up to 0.760 ns from the mean arrival (120 of 493, at most
+  0.5 ns) and clock pin slew up to 338 ps at the typical corner (run
+  top-18).
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
-  every check, is written but has not yet run through. It does not yet
-  take the lane's ECO stage.
+  every check, rebuilt and signed off the lane (run lane-05). Its top part
+  had reached the detailed route when this was written, so it has not run
+  through. It does not take the lane's ECO stage.
 - `rc_correlation`: the lane was built with the platform's wire RC, which
   is far from the extracted figures. The top's stages read the extracted
-  table (flow/kit/layer_rc.tcl), and the top's own compare needs its routed
-  database.
+  table (flow/kit/layer_rc.tcl). The top's own compare has not run on its
+  routed database.
 - `stage_margins`: global-route setup slack on the lane's 200 worst
-  endpoints differs from sign-off by up to 0.675 ns.
-- `flat_timing`: needs the routed top.
+  endpoints differs from sign-off by up to 0.675 ns. The top's compare has
+  not run. Its global route read -0.001 ns and sign-off -1.787 ns.
+- `flat_timing`: has not run on the routed top.
 - Sizes: the lane is 1.7 times and the top 2.5 to 3.9 times the cell
   estimates, so the die is larger than planned (specification, section 7).
 - Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10
