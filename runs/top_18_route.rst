@@ -138,9 +138,37 @@ They are by design (byte offset, transfer size, ``htrans[0]``,
 ``[[allow]]`` with their reasons, in the commit after this run's flow.
 Structure then passed in a run of its own on the same netlist.
 
-5 Not run
+5 Flat timing
+=============
+
+scripts/flat_timing.sh read the top's final netlist and sign-off
+parasitics with every lane copy's netlist and parasitics, from the lane
+sign-off folder of run lane-05, whose netlist and DEF are byte for byte
+those of the lane that the top places. Every net was annotated, and all
+four mode and corner runs failed, with the figures of the sign-off run::
+
+  flat_timing: func/slow_1p08V_125C   setup  -1.787 ns  hold  -0.142 ns  unannotated 0
+  flat_timing: func/fast_1p32V_m40C   setup   3.222 ns  hold  -0.336 ns  unannotated 0
+  flat_timing: shift/slow_1p08V_125C  setup  13.036 ns  hold  -0.142 ns  unannotated 0
+  flat_timing: shift/fast_1p32V_m40C  setup  16.875 ns  hold  -0.336 ns  unannotated 0
+  flat_timing: FAIL top, 4 of 4 mode and corner runs
+
+The worst paths lie in the top, so the lanes' views and their flat
+netlists give the same worst slack here.
+
+6 ECO
+=====
+
+The first ECO attempt on this database stopped in its electrical repair
+(RSZ-0169) on the macro read data pins, whose Liberty limit of 6.4e-14 pF
+the resizer refuses once the nets are no longer held. The stage now
+buffers read data nets whose loads lie over 150 um from the pin and holds
+every read data net during its repairs. Its second attempt had not ended
+when this record was written.
+
+7 Not run
 =========
 
-The ECO stage on this database, DRC, power, IR drop, flat timing, the RC
-compare and the stage margins of the top were not run or had not ended
-when this record was written.
+DRC, power, IR drop, the RC compare and the stage margins of the top were
+not run. The LVS of the logic run had not ended when this record was
+written.

@@ -84,6 +84,48 @@ global_route -start_incremental
 source flow/sampler/clock_fanout.tcl
 set split_nets [split_clock_fanout 8 $antenna_cell]
 
+# ============================================================================
+# Macro read data
+# ============================================================================
+
+# The macros' read data nets are held from the scan stage, because their
+# Liberty limit of 6.4e-14 pF stops the resizer (RSZ-0169), so a register
+# placed far from its macro leaves the pin over the SDC's 64 fF. Each read
+# data net whose loads lie farther than read_data_reach from the pin gets a
+# buffer at the pin. Every read data net is held again for the repairs,
+# and released for the diodes after them.
+set read_data_reach 150
+set dbu [$block getDbUnitsPerMicron]
+set read_buffers 0
+set read_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $top_macros} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend read_pins $iterm
+    lassign [$iterm getAvgXY] found x y
+    set reach 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [[$load getInst] getLocation] lx ly
+      set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
+    }
+    if {$reach <= $read_data_reach * $dbu} continue
+    $net setDoNotTouch 0
+    set name [$net getName]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name read_data_buffer_$read_buffers
+    incr read_buffers
+  }
+}
+foreach iterm $read_pins {
+  [$iterm getNet] setDoNotTouch 1
+}
+puts "eco: $read_buffers read data nets buffered at the macro pin"
+
 # Diodes and jumpers added at global route left a few weak drivers beyond
 # their slew limit.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -102,6 +144,10 @@ repair_timing -setup -hold \
   -skip_buffer_removal \
   -skip_pin_swap \
   -skip_last_gasp
+
+foreach iterm $read_pins {
+  [$iterm getNet] setDoNotTouch 0
+}
 
 # Unchanged cells are locked for legalization, so only new and resized
 # cells move.

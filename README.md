@@ -88,8 +88,9 @@ Open, each listed in signoff/pending or below:
   every repair stage, so 209 of their pins carry up to 631 fF against the
   SDC's 64 fF. Ten clock tree roots have 16 loads, which the clock tree
   stage now splits (commit 7dfa620, after this run), and the scripted
-  ECO stage (flow/sampler/eco.tcl) splits them, repairs slew and timing
-  on sign-off's parasitics and reroutes. Its result has not been judged.
+  ECO stage (flow/sampler/eco.tcl) splits them, buffers far read data
+  nets at the macro pin, repairs slew and timing on sign-off's parasitics
+  and reroutes. It has not yet run to its end.
 - Within each clock region the latency still spreads over about 1.2 to
   1.6 ns, because the tree builder does not balance a clock gate's tree
   against the ungated registers when it is given the gated nets, and hold
@@ -108,7 +109,9 @@ Open, each listed in signoff/pending or below:
 - `stage_margins`: global-route setup slack on the lane's 200 worst
   endpoints differs from sign-off by up to 0.675 ns. The top's compare has
   not run. Its global route read -0.001 ns and sign-off -1.787 ns.
-- `flat_timing`: has not run on the routed top.
+- `flat_timing`: the routed top with its four lane copies fails in every
+  mode and corner, with sign-off's figures (setup -1.787 ns, hold -0.336
+  ns, run top-18).
 - Sizes: the lane is 1.7 times and the top 2.5 to 3.9 times the cell
   estimates, so the die is larger than planned (specification, section 7).
 - Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10
