@@ -163,8 +163,23 @@ The first ECO attempt on this database stopped in its electrical repair
 (RSZ-0169) on the macro read data pins, whose Liberty limit of 6.4e-14 pF
 the resizer refuses once the nets are no longer held. The stage now
 buffers read data nets whose loads lie over 150 um from the pin and holds
-every read data net during its repairs. Its second attempt had not ended
-when this record was written.
+every read data net during its repairs. The second attempt buffered 205
+read data nets, and its repairs, on sign-off's slow and fast parasitics
+and the resizer's estimates for new nets, read::
+
+    [INFO RSZ-0038] Inserted 449 buffers in 646 nets.
+        final |  0 |  101 |  0 |  0 |  0 |  +0.0% |  -1.275 |  -74.0 |  -2.9 |  8 | u_motion.u_vectors.access_enable\[3\]$_DFF_PN0_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 163 hold buffers.
+
+Setup went from -1.787 ns to -1.275 ns with 8 endpoints left, all on the
+ME_COLUMNS register's fan-out into the vector store's access enables
+(RSZ-0075 on that register and two gates behind it), and hold to the
+stage's margin. Legalisation then failed on one wire buffer (DPL-0036),
+because the stage searched only the default distance while the unchanged
+cells were locked. It now searches as far as the placement stages. The
+third attempt had not ended when this record was written, so no ECO
+database has been routed or judged.
 
 7 Not run
 =========

@@ -163,7 +163,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+
+# A wire buffer on a net across the lane cluster can land far from any
+# free row, so the search reaches as far as in the placement stages.
+detailed_placement -max_displacement $legalize_distance
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
