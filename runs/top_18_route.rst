@@ -132,7 +132,13 @@ flow reads the macro Liberty's own limit of 6.4e-14 pF, which no buffer
 can meet. The port-skew miss is the latency spread inside a clock region
 that the clock tree by region left (1.2 to 1.6 ns), now measured.
 
-The structure check of the logic run first failed on nine unread inputs.
+The logic run passed size, equiv, crossings and LVS, the last in 1,767 s
+with each lane taken as a black box that passed at its own level::
+
+  PASS  lvs          11 of 11 items passed, 1767 s
+          note: black boxes, not checked inside: sampler_lane (passed in .../sampler_lane/report.json)
+
+Its structure check first failed on nine unread inputs.
 They are by design (byte offset, transfer size, ``htrans[0]``,
 ``tile_tlast`` and the two field markers) and are now listed under
 ``[[allow]]`` with their reasons, in the commit after this run's flow.
@@ -185,5 +191,4 @@ database has been routed or judged.
 =========
 
 DRC, power, IR drop, the RC compare and the stage margins of the top were
-not run. The LVS of the logic run had not ended when this record was
-written.
+not run.

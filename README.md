@@ -36,7 +36,7 @@ on the top.
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout through `make signoff` | lane-05 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
-| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | timing and layout checks: 10 pass, slack, clocks and electrical fail; logic checks and LVS see the record; DRC, power, IR not run | top-18 |
+| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | timing and layout checks: 10 pass, slack, clocks and electrical fail; size, equiv, crossings and LVS pass, structure passes with its unread inputs listed; DRC, power, IR not run | top-18 |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | +0.079 ns | top-17 |
