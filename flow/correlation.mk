@@ -47,11 +47,14 @@ rc-extract-lane rc-extract-top: rc-extract-%:
 	  { grep "rc_extract\|Error" $(CORRELATION)/$(LEVEL_$*)/rc_extract.log; exit 1; }
 	@grep "^rc_extract:" $(CORRELATION)/$(LEVEL_$*)/rc_extract.log
 
-# The committed table is written from every level in RC_LEVELS
+# The committed table is read only by the top's stages, so it is written
+# from the top's own extraction: the lane's wires (run lane-04) read 25 to
+# 30% less capacitance on Metal4 and Metal5 than the top's (run top-18).
+RC_TABLE_LEVELS ?= sampler
 rc-table:
-	$(call need,$(foreach level,$(RC_LEVELS),$(CORRELATION)/$(level)/extracted.csv))
+	$(call need,$(foreach level,$(RC_TABLE_LEVELS),$(CORRELATION)/$(level)/extracted.csv))
 	$(PYTHON) scripts/rc_table.py --out flow/kit/layer_rc.tcl \
-	  $(foreach level,$(RC_LEVELS),$(CORRELATION)/$(level)/extracted.csv)
+	  $(foreach level,$(RC_TABLE_LEVELS),$(CORRELATION)/$(level)/extracted.csv)
 
 RC_EXTRACTS := $(patsubst sampler,rc-extract-top,$(patsubst sampler_lane,rc-extract-lane,$(RC_LEVELS)))
 
@@ -60,16 +63,17 @@ rc-compare: $(RC_EXTRACTS)
 	  $(PYTHON) scripts/rc_compare.py --level $$level --extracted $(CORRELATION)/$$level || status=1; \
 	done; exit $$status
 
-# The committed table must pass and a copy with Metal3 capacitance 7% high must not
+# The committed table must pass against the extraction it was written from,
+# and a copy with Metal3 capacitance 7% high must not
 rc-compare-bad:
-	$(call need,$(CORRELATION)/sampler_lane/extracted.csv)
-	$(PYTHON) scripts/rc_compare.py --level sampler_lane --extracted $(CORRELATION)/sampler_lane \
+	$(call need,$(CORRELATION)/sampler/extracted.csv)
+	$(PYTHON) scripts/rc_compare.py --level sampler --extracted $(CORRELATION)/sampler \
 	  --table flow/kit/layer_rc.tcl > $(CORRELATION)/rc_compare_table.log
 	awk '$$1 == "set_layer_rc" && $$3 == "Metal3" {for (i = 1; i < NF; i++) if ($$i == "-capacitance") \
 	  $$(i + 1) = sprintf("%.5E", 1.07 * $$(i + 1))} {print}' flow/kit/layer_rc.tcl > $(CORRELATION)/layer_rc_bad.tcl
-	! $(PYTHON) scripts/rc_compare.py --level sampler_lane --extracted $(CORRELATION)/sampler_lane \
+	! $(PYTHON) scripts/rc_compare.py --level sampler --extracted $(CORRELATION)/sampler \
 	  --table $(CORRELATION)/layer_rc_bad.tcl > $(CORRELATION)/rc_compare_bad.log
-	grep -q "FAIL sampler_lane Metal3 C 7.0% above" $(CORRELATION)/rc_compare_bad.log
+	grep -q "FAIL sampler Metal3 C 7.0% above" $(CORRELATION)/rc_compare_bad.log
 	@echo "rc-compare-bad: Metal3 capacitance 7% high found"
 
 # ============================================================================

@@ -79,7 +79,7 @@ top-signoff: $(TOP)/6_final.gds
 TOP_ECO_SIGNOFF = $(BUILD)/signoff/top_eco
 TOP_ECO_CONFIG  = $(TOP)/eco/sampler.toml
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_final.odb flow/sampler/eco.tcl $(TOP_BACKEND)
+$(TOP)/6_1_eco.odb: $(TOP)/6_final.odb flow/sampler/eco.tcl flow/sampler/read_data.tcl $(TOP_BACKEND)
 	@start=$$(date +%s); \
 	SPEF_DIR=$(TOP_SIGNOFF)/parasitics $(TOP_OPENROAD) flow/sampler/eco.tcl \
 	  > $(TOP)/logs/6_1_eco.log 2>&1 || { tail -20 $(TOP)/logs/6_1_eco.log; exit 1; }; \

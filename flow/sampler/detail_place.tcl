@@ -10,7 +10,18 @@ read_liberty -corner slow $::env(LANE_LIB_SLOW)
 read_liberty -corner fast $::env(LANE_LIB_FAST)
 open_stage 3_2_stitch $top_sdc
 source flow/kit/layer_rc.tcl
+source flow/kit/corner_rc.tcl
+scale_corner_rc flow/kit/layer_rc.tcl
 routing_layers top
+
+# ============================================================================
+# Macro read data
+# ============================================================================
+
+# A read data net whose loads lie over 100 um from its macro pin gets a
+# buffer at the pin (flow/sampler/read_data.tcl), ahead of the repairs.
+source flow/sampler/read_data.tcl
+buffer_far_read_data [macro_read_pins $top_macros] 100 sg13g2_buf_4 read_data_buffer
 
 # ============================================================================
 # Electrical repair

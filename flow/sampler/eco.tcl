@@ -88,42 +88,14 @@ set split_nets [split_clock_fanout 8 $antenna_cell]
 # Macro read data
 # ============================================================================
 
-# The macros' read data nets are held from the scan stage, because their
-# Liberty limit of 6.4e-14 pF stops the resizer (RSZ-0169), so a register
-# placed far from its macro leaves the pin over the SDC's 64 fF. Each read
-# data net whose loads lie farther than read_data_reach from the pin gets a
-# buffer at the pin. Every read data net is held again for the repairs,
-# and released for the diodes after them.
+# Read data nets whose loads still lie far from the pin get a buffer
+# there (flow/sampler/read_data.tcl). Every read data net is held again for
+# the repairs, and released for the diodes after them.
+source flow/sampler/read_data.tcl
 set read_data_reach 150
 set dbu [$block getDbUnitsPerMicron]
-set read_buffers 0
-set read_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $top_macros} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend read_pins $iterm
-    lassign [$iterm getAvgXY] found x y
-    set reach 0
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
-      lassign [[$load getInst] getLocation] lx ly
-      set reach [expr {max($reach, abs($lx - $x) + abs($ly - $y))}]
-    }
-    if {$reach <= $read_data_reach * $dbu} continue
-    $net setDoNotTouch 0
-    set name [$net getName]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name read_data_buffer_$read_buffers
-    incr read_buffers
-  }
-}
-foreach iterm $read_pins {
-  [$iterm getNet] setDoNotTouch 1
-}
+set read_pins [macro_read_pins $top_macros]
+set read_buffers [buffer_far_read_data $read_pins $read_data_reach sg13g2_buf_4 eco_read_buffer]
 puts "eco: $read_buffers read data nets buffered at the macro pin"
 
 # Diodes and jumpers added at global route left a few weak drivers beyond
@@ -166,10 +138,31 @@ foreach inst [$block getInsts] {
 
 # A wire buffer on a net across the lane cluster can land far from any
 # free row, so the search reaches as far as in the placement stages.
+set pre_legal [dict create]
+foreach inst [$block getInsts] {
+  dict set pre_legal [$inst getName] [$inst getLocation]
+}
 detailed_placement -max_displacement $legalize_distance
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Cells that legalization moved far are named, since a repair buffer far
+# from where the resizer put it no longer does its repair.
+set far_moves 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $pre_legal $name]} continue
+  lassign [dict get $pre_legal $name] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  if {$moved > 50} {
+    puts [format "eco: %s (%s) moved %.1f um in legalization" \
+      $name [[$inst getMaster] getName] $moved]
+    incr far_moves
+  }
+}
+puts "eco: $far_moves cells moved over 50 um in legalization"
 
 set touched [dict create]
 foreach inst [$block getInsts] {

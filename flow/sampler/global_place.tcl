@@ -10,6 +10,8 @@ read_liberty -corner slow $::env(LANE_LIB_SLOW)
 read_liberty -corner fast $::env(LANE_LIB_FAST)
 open_stage 2_3_pdn $top_sdc
 source flow/kit/layer_rc.tcl
+source flow/kit/corner_rc.tcl
+scale_corner_rc flow/kit/layer_rc.tcl
 routing_layers top
 
 # The pins wait on their edges from the floorplan. One timing-driven pass

@@ -13,6 +13,8 @@ read_liberty -corner slow $::env(LANE_LIB_SLOW)
 read_liberty -corner fast $::env(LANE_LIB_FAST)
 open_stage 4_1_cts $top_sdc
 source flow/kit/layer_rc.tcl
+source flow/kit/corner_rc.tcl
+scale_corner_rc flow/kit/layer_rc.tcl
 routing_layers top
 
 # The top uses under a fifth of its routing, but the buses from the corridor

@@ -96,7 +96,7 @@ top-synth: $(TOP)/1_synth.odb
 # Stages after synthesis
 # ============================================================================
 
-TOP_COMMON = flow/common/load.tcl flow/common/scan.tcl flow/kit/cells.tcl flow/kit/layer_rc.tcl \
+TOP_COMMON = flow/common/load.tcl flow/common/scan.tcl flow/kit/cells.tcl flow/kit/layer_rc.tcl flow/kit/corner_rc.tcl flow/sampler/read_data.tcl \
              flow/sampler/settings.tcl flow/sampler/pins.tcl $(TOP_SDC) \
              $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 
