@@ -643,10 +643,19 @@ each level's 200 worst endpoints the global-route slack must lie within
 
 Before routing, the top's stages take per-layer wire R and C from
 flow/kit/layer_rc.tcl, which scripts/rc_table.py derives from the OpenRCX
-extraction of the routed lane. The lane's stages were run with the
+extraction of the routed top, since only the top's stages read it: the
+lane's wires carry a quarter to a third less capacitance a micron on
+Metal4 and Metal5 than the top's long buses (run top-18). The stages set
+that nominal table again for each corner with its capacitance scaled as
+sign-off scales it, 1.12 times at the slow corner and 0.88 times at the
+fast one (flow/kit/corner_rc.tcl). The lane's stages were run with the
 platform's values, which put Metal2 at five times its extracted
 resistance. The pre-route values must lie within 5% of the extracted ones
 (scripts/rc_compare.py).
+
+Hold at the top's global route is repaired on placement parasitics,
+inside an incremental route, because on global-route parasitics each
+hold buffer reroutes the whole die.
 
 9 Test
 ======

@@ -110,12 +110,20 @@ detailed_placement -max_displacement $legalize_distance
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold \
+repair_timing -setup \
   -setup_margin $grt_setup_margin \
-  -hold_margin $grt_hold_margin \
   -skip_last_gasp
 
+# Hold is repaired on placement parasitics, which the corner-scaled table
+# gives. On global-route parasitics every hold buffer reroutes the die
+# (updateDirtyRoutes): run top-19's repair of 1,608 hold endpoints took 95
+# minutes for 25 buffers. The repair runs inside the incremental route, so
+# that the router learns the new buffers' nets; outside it, legalization
+# crashed in the router's callback (GlobalRouter::addDirtyNet, run top-19's
+# second global route).
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $legalize_distance
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
 
