@@ -19,7 +19,10 @@ and run top-14's setup is that of its placement before repair, where the
 run was stopped. Run top-18's routed row gives the final stage's
 figures on the flow's own extraction, and its sign-off row those of a
 sign-off run of the timing and layout checks, whose DRC column is the
-router's. signoff.csv holds the figures of the last recorded whole
+router's. Run top-19's global rows give its stage database timed again by
+scripts/stage_slack.tcl on global-route estimates (the first, which was
+routed, and the third, with hold repaired on placement parasitics).
+signoff.csv holds the figures of the last recorded whole
 sign-off run of each level.
 
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
@@ -53,6 +56,10 @@ top-17   6861ea0  top      first route  -5.811    -248.700  -0.322   2         n
 top-18   7af9a21  top      global       -0.001    -0.001    -0.450   2         n/a      n/a
 top-18   7af9a21  top      routed       -1.122    -36.399   -0.377   0         0        1,091,100
 top-18   7af9a21  top      sign-off     -1.787    -219.6    -0.336   0         0        1,091,100
+top-19   05c768a  top      placed       -0.425    -0.425    -0.483   n/a       n/a      954,434
+top-19   05c768a  top      clock tree   +0.224    0         +0.076   n/a       n/a      n/a
+top-19   05c768a  top      global       -1.531    -7.004    -0.494   0         n/a      n/a
+top-19   a6e2611  top      global       +0.020    0         -1.150   0         n/a      n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -84,3 +91,9 @@ Records:
   die (runs top-13 to top-17, and run top-12's clock tree stage)
 * top_18_route.rst: the first routed top, its GDS and the first sign-off
   run of its timing and layout checks
+* top_18_correlation.rst: run top-18's RC compare and stage margins, and the
+  top's own table scaled to sign-off's corners
+* top_18_eco.rst: the top ECO's fourth attempt on run top-18, stopped in
+  its antenna reroute
+* top_19_route.rst: the top rebuilt on its own wire RC, its global route
+  stage's hold repair, and its sign-off

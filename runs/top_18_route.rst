@@ -187,8 +187,31 @@ cells were locked. It now searches as far as the placement stages. The
 third attempt had not ended when this record was written, so no ECO
 database has been routed or judged.
 
-7 Not run
-=========
+7 DRC, power and IR drop
+========================
 
-DRC, power, IR drop, the RC compare and the stage margins of the top were
-not run.
+In the next session the remaining layout checks ran on the same files, in
+runs of their own (``--only drc`` on 4 jobs, ``--only power,ir`` on 3)::
+
+    PASS  power        4 of 4 items passed, 237 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each sampler_lane counts with the 36.42 mW of its own run
+    PASS  ir           2 of 2 items passed, 570 s
+            note: static, with ideal supplies: VSS over its 48 pin shapes on TopMetal2; VDD over its 47 pin shapes on TopMetal2
+    figures: power_mw=194.81
+    PASS  drc          3 of 3 items passed, 17028 s
+            note: black boxes, not checked inside: sampler_lane (passed in ...signoff/sampler_lane/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Power is 194.8 mW, of which 146.0 mW is counted in macros (the four lanes
+at 36.42 mW each and the SRAMs), 19.2 mW in the clock and 0.019 mW
+leakage. The static drop is 0.134% (1.6 mV) against the top's share of
+1.5%, with the supply taken as ideal at the top's own TopMetal2 pins; the
+chip's bumps or pads are not modelled. DRC ran the kit's main decks and
+its extra rules (six decks of the maximum rule set, the longest 12,180 s)
+and found nothing.
+
+The RC compare and the stage margins of this run are in
+runs/top_18_correlation.rst, and the ECO's fourth attempt in
+runs/top_18_eco.rst.

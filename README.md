@@ -24,23 +24,26 @@ which rebuilt the lane from an empty build folder with the flow of commit
 checkout of commit 8122c31 with equal figures and SIGNOFF PASS. The lane's
 RTL is unchanged since commit fc380f9. The function figures come from
 commit c5c8b28, whose RTL is the frozen one, and commit 1799802 for the
-top bench. The top's figures come from run top-18, which took run top-17's
-clock tree database (commit 6861ea0's flow, die of 5,544 x 3,465 um)
-through the global route, detailed route, fill and final stages of commit
-7af9a21 to GDS. The project is **not signed off**: the lane passes
-sign-off, and the top's first sign-off run of its timing and layout checks
-failed slack, clocks and electrical. DRC, power and IR drop have not run
-on the top.
+top bench. The top's sign-off figures come from run top-18, which took run
+top-17's clock tree database (commit 6861ea0's flow, die of 5,544 x 3,465
+um) through the global route, detailed route, fill and final stages of
+commit 7af9a21 to GDS, and from run top-19, which rebuilt the top from its
+floorplan with the flow of commit 05c768a (the top's own wire RC, scaled
+to sign-off's corners). The project is **not signed off**: the lane
+passes sign-off; on the top, every check has now run once on run top-18,
+and slack, clocks and electrical fail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout through `make signoff` | lane-05 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
-| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | timing and layout checks: 10 pass, slack, clocks and electrical fail; size, equiv, crossings and LVS pass, structure passes with its unread inputs listed; DRC, power, IR not run | top-18 |
+| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | run by groups, not yet as one run: slack, clocks and electrical fail; placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, LVS, DRC (17,028 s), power and IR drop pass, structure passes with its unread inputs listed | top-18 |
+| Top power, simulated workload | | 194.8 mW, of which 145.7 mW in the four lanes | top-18 |
+| Static IR drop, top share | 1.5% | 0.134% (1.6 mV), fed at the top's TopMetal2 pins | top-18 |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
-| Placed slow-corner slack, top | no worse than -0.48 ns | +0.079 ns | top-17 |
-| Top after the clock tree | | setup -0.294 ns, hold +0.072 ns (fast) | top-17 |
+| Placed slow-corner slack, top | no worse than -0.48 ns | -0.425 ns on the top's own wire RC (+0.079 ns on the lane's, run top-17) | top-19 |
+| Top after the clock tree | | setup +0.224 ns, hold +0.076 ns (fast) | top-19 |
 | Global route, top | no overflow | 2 after the first route's 30 rounds; setup -0.001 ns, hold -0.450 ns (fast) at the stage's end | top-18 |
 | Detailed route, top | no violation | 0 router violations, 0 antenna violations | top-18 |
 | Core clock, slow corner, OCV, top | 9.62 ns | setup -1.787 ns (414 endpoints), hold -0.336 ns (fast, 108 endpoints) | top-18 |
@@ -53,8 +56,8 @@ on the top.
 | Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-18 |
 | Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-04 |
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
-| Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top reads the extracted table, not yet compared | rc_correlation |
-| Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | 63 of 200 outside, lane | stage_margins |
+| Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top: the lane's table was up to 29.7% low in C (run top-18), the table is now the top's own | rc_correlation |
+| Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | lane 63 of 200 outside; top 200 of 200 (run top-18's flow), 45 of 200 timed again on the top's own table | stage_margins |
 | Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20 (commit c5c8b28); 28/30 and 19/20 (commit 1799802) | function runs |
 | Coverage, lines and branches | 90% | lane 100% and 100% (commit c5c8b28); top 99.315% and 99.091% (commit 1799802) | function runs |
 
@@ -81,16 +84,29 @@ stage margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's sign-off. Its first run of the timing and layout checks
-  (run top-18) failed slack (setup -1.787 ns on 414 endpoints, hold
-  -0.336 ns on 108), clocks and electrical, and DRC, power and IR drop
-  have not run on the top. The macros' read data nets were held through
-  every repair stage, so 209 of their pins carry up to 631 fF against the
-  SDC's 64 fF. Ten clock tree roots have 16 loads, which the clock tree
-  stage now splits (commit 7dfa620, after this run), and the scripted
-  ECO stage (flow/sampler/eco.tcl) splits them, buffers far read data
-  nets at the macro pin, repairs slew and timing on sign-off's parasitics
-  and reroutes. It has not yet run to its end.
+- The top's sign-off. Run top-18's checks, run by groups, failed slack
+  (setup -1.787 ns on 414 endpoints, hold -0.336 ns on 108), clocks and
+  electrical (209 macro read data pins up to 631 fF against 64 fF, ten
+  clock roots with 16 loads); DRC, power, IR drop and the rest pass. The
+  checks gatesim, rtl, levels and record had not ended on the top when this
+  was written, and no whole run has been made. Most of run top-18's setup
+  misses come from the table of wire RC that its stages read, which was
+  written from the lane and is 25 to 30% low in Metal4 and Metal5
+  capacitance on the top (runs/top_18_correlation.rst): the global route
+  stage read -0.001 ns. Run top-19 rebuilt the top on its own table, scaled
+  to sign-off's corners, with far read data buffered at the macro pins and
+  the clock roots split (runs/top_19_route.rst).
+- The top's global route stage: in run top-19 its hold repair on
+  global-route parasitics took 95 minutes and left 14 setup endpoints
+  negative (down to -1.531 ns) behind small cells on nets that grew in the
+  last reroutes, and no repair follows the antenna repair. Hold is now
+  repaired on placement parasitics (commit a6e2611): that stage ends at
+  setup +0.020 ns in 2,717 s, but its database has not been routed.
+- The ECO stage (flow/sampler/eco.tcl) has not run to its end. Its fourth
+  attempt on run top-18 (runs/top_18_eco.rst) reached -1.275 ns by
+  resizing only, since the resizer cannot buffer on sign-off's parasitics,
+  legalized 125 wire buffers up to 846 um from their places, and its
+  antenna reroute left 686 router violations when it was stopped.
 - Within each clock region the latency still spreads over about 1.2 to
   1.6 ns, because the tree builder does not balance a clock gate's tree
   against the ungated registers when it is given the gated nets, and hold
@@ -100,15 +116,18 @@ Open, each listed in signoff/pending or below:
   top-18).
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   every check, rebuilt and signed off the lane (run lane-05). Its top part
-  had reached the detailed route when this was written, so it has not run
-  through. It does not take the lane's ECO stage.
+  reached the detailed route and ended with that session, so it has not run
+  through; a top build and a whole top sign-off run take longer than a
+  session (the top's DRC alone took 17,028 s). It does not take the lane's
+  ECO stage.
 - `rc_correlation`: the lane was built with the platform's wire RC, which
-  is far from the extracted figures. The top's stages read the extracted
-  table (flow/kit/layer_rc.tcl). The top's own compare has not run on its
-  routed database.
+  is far from the extracted figures. The top's table is now written from
+  the top's own extraction (run top-18), which it equals; a top routed with
+  it has not yet been extracted and compared.
 - `stage_margins`: global-route setup slack on the lane's 200 worst
-  endpoints differs from sign-off by up to 0.675 ns. The top's compare has
-  not run. Its global route read -0.001 ns and sign-off -1.787 ns.
+  endpoints differs from sign-off by up to 0.675 ns. On run top-18 all of
+  the top's 200 worst differ by more than 0.3 ns (mean +1.612 ns); timed
+  again with the top's own table, 45 (mean +0.124 ns).
 - `flat_timing`: the routed top with its four lane copies fails in every
   mode and corner, with sign-off's figures (setup -1.787 ns, hold -0.336
   ns, run top-18).
