@@ -16,10 +16,11 @@ that allow congestion, on the clock tree database where the stage says so.
 Run top-08's row and run top-17's first-route row give the figures of
 the global route stage's first route, before its repair,
 and run top-14's setup is that of its placement before repair, where the
-run was stopped. Run top-18's routed row gives the final stage's
-figures on the flow's own extraction, and its sign-off row those of a
+run was stopped. Run top-18's and run top-19's routed rows give the final stage's
+figures on the flow's own extraction, and their sign-off rows those of a
 sign-off run of the timing and layout checks, whose DRC column is the
-router's. Run top-19's global rows give its stage database timed again by
+router's (run top-19's hold is the slow corner's, its fast corner's is
+-0.449 ns). Run top-19's global rows give its stage database timed again by
 scripts/stage_slack.tcl on global-route estimates (the first, which was
 routed, and the third, with hold repaired on placement parasitics).
 signoff.csv holds the figures of the last recorded whole
@@ -60,6 +61,8 @@ top-19   05c768a  top      placed       -0.425    -0.425    -0.483   n/a       n
 top-19   05c768a  top      clock tree   +0.224    0         +0.076   n/a       n/a      n/a
 top-19   05c768a  top      global       -1.531    -7.004    -0.494   0         n/a      n/a
 top-19   a6e2611  top      global       +0.020    0         -1.150   0         n/a      n/a
+top-19   05c768a  top      routed       -0.156    -0.156    -0.573   0         16       n/a
+top-19   05c768a  top      sign-off     -0.864    -3.385    -0.610   0         16       1,139,500
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:

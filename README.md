@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Routed top with its four lanes and two macro rows, before fill (run top-18)](runs/top_18_route.png)
+![Routed top with its four lanes and two macro rows, before fill (run top-19)](runs/top_19_route.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -30,23 +30,25 @@ um) through the global route, detailed route, fill and final stages of
 commit 7af9a21 to GDS, and from run top-19, which rebuilt the top from its
 floorplan with the flow of commit 05c768a (the top's own wire RC, scaled
 to sign-off's corners). The project is **not signed off**: the lane
-passes sign-off; on the top, every check has now run once on run top-18,
-and slack, clocks and electrical fail.
+passes sign-off; on the top, every check has run once on run top-18, by
+groups and not as one whole run, and slack, clocks and electrical fail
+there and on run top-19.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout through `make signoff` | lane-05 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
-| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | run by groups, not yet as one run: slack, clocks and electrical fail; placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, LVS, DRC (17,028 s), power and IR drop pass, structure passes with its unread inputs listed | top-18 |
+| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | run by groups, not yet as one run: slack, clocks and electrical fail; placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, LVS, DRC (17,028 s), power, IR drop, rtl and gatesim pass, structure passes with its unread inputs listed; levels fails on an older lane report, goals and record give no figure outside a whole run | top-18 |
+| Top sign-off, timing, layout and logic checks | SIGNOFF PASS | slack, clocks, electrical and routing (2 shorts) fail; the other 13 that ran pass; LVS, DRC, power and IR drop not run | top-19 |
 | Top power, simulated workload | | 194.8 mW, of which 145.7 mW in the four lanes | top-18 |
 | Static IR drop, top share | 1.5% | 0.134% (1.6 mV), fed at the top's TopMetal2 pins | top-18 |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | -0.425 ns on the top's own wire RC (+0.079 ns on the lane's, run top-17) | top-19 |
 | Top after the clock tree | | setup +0.224 ns, hold +0.076 ns (fast) | top-19 |
-| Global route, top | no overflow | 2 after the first route's 30 rounds; setup -0.001 ns, hold -0.450 ns (fast) at the stage's end | top-18 |
-| Detailed route, top | no violation | 0 router violations, 0 antenna violations | top-18 |
-| Core clock, slow corner, OCV, top | 9.62 ns | setup -1.787 ns (414 endpoints), hold -0.336 ns (fast, 108 endpoints) | top-18 |
+| Global route, top | no overflow | 0; setup -1.531 ns (14 endpoints), hold -0.494 ns (fast) at the stage's end; with hold repaired on placement parasitics, setup +0.020 ns | top-19 |
+| Detailed route, top | no violation | 16 router violations on TopMetal1 by the band macros, 0 antenna violations (run top-18: 0 and 0) | top-19 |
+| Core clock, slow corner, OCV, top | 9.62 ns | setup -0.864 ns (17 endpoints), hold -0.610 ns (slow, 23 endpoints) and -0.449 ns (fast, 57); run top-18: -1.787 ns (414) and -0.336 ns (fast, 108) | top-19 |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
@@ -56,8 +58,8 @@ and slack, clocks and electrical fail.
 | Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-18 |
 | Cells per lane | about 16,000 | 27,142 logic cells (34,249 synthesized) | lane-04 |
 | Top's own cells | about 14,000 | 56,186 placed, 35,750 logic | top-07, top-01 |
-| Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top: the lane's table was up to 29.7% low in C (run top-18), the table is now the top's own | rc_correlation |
-| Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | lane 63 of 200 outside; top 200 of 200 (run top-18's flow), 45 of 200 timed again on the top's own table | stage_margins |
+| Pre-route unit R and C | within 5% of OpenRCX | lane: up to 457% off (Metal2 R); top: within 2.0% on every layer, clock placement R +7.0% (run top-19; the lane's table was up to 29.7% low in C on run top-18) | rc_correlation |
+| Global-route slack, 200 worst endpoints | within 0.3 ns of sign-off | lane 63 of 200 outside; top 42 of 200 (run top-19; 200 of 200 on run top-18) | stage_margins |
 | Mutants (lane, top) | 26 of 30 and 14 of 20 | 29/30 and 18/20 (commit c5c8b28); 28/30 and 19/20 (commit 1799802) | function runs |
 | Coverage, lines and branches | 90% | lane 100% and 100% (commit c5c8b28); top 99.315% and 99.091% (commit 1799802) | function runs |
 
@@ -87,15 +89,23 @@ Open, each listed in signoff/pending or below:
 - The top's sign-off. Run top-18's checks, run by groups, failed slack
   (setup -1.787 ns on 414 endpoints, hold -0.336 ns on 108), clocks and
   electrical (209 macro read data pins up to 631 fF against 64 fF, ten
-  clock roots with 16 loads); DRC, power, IR drop and the rest pass. The
-  checks gatesim, rtl, levels and record had not ended on the top when this
-  was written, and no whole run has been made. Most of run top-18's setup
-  misses come from the table of wire RC that its stages read, which was
-  written from the lane and is 25 to 30% low in Metal4 and Metal5
-  capacitance on the top (runs/top_18_correlation.rst): the global route
-  stage read -0.001 ns. Run top-19 rebuilt the top on its own table, scaled
-  to sign-off's corners, with far read data buffered at the macro pins and
-  the clock roots split (runs/top_19_route.rst).
+  clock roots with 16 loads); DRC, power, IR drop, rtl, gatesim and the
+  rest pass. levels failed because the lane's report in the build folder
+  is an older run that failed record (run lane-05's whole run passed, in
+  another build folder), and goals and record give no figure outside a
+  whole run; no whole run has been made on the top. Most of run top-18's
+  setup misses came from the table of wire RC that its stages read, which
+  was written from the lane and is 25 to 30% low in Metal4 and Metal5
+  capacitance on the top (runs/top_18_correlation.rst). Run top-19 rebuilt
+  the top on its own table, scaled to sign-off's corners, with far read
+  data buffered at the macro pins and the clock roots split
+  (runs/top_19_route.rst): setup misses fell to 17 endpoints (-0.864 ns)
+  and no macro read data pin is over its limit, but hold is worse (-0.610
+  ns at the slow corner, 23 endpoints; -0.449 ns at the fast, 57), port
+  skew is 1.0 ns, 117 pins miss their slew limit behind small drivers on
+  long nets, and the router left 16 violations (2 shorts) on TopMetal1
+  by the band macros. Its LVS had not ended when this was written, and
+  DRC, power and IR drop were not run on it.
 - The top's global route stage: in run top-19 its hold repair on
   global-route parasitics took 95 minutes and left 14 setup endpoints
   negative (down to -1.531 ns) behind small cells on nets that grew in the
@@ -122,12 +132,13 @@ Open, each listed in signoff/pending or below:
   ECO stage.
 - `rc_correlation`: the lane was built with the platform's wire RC, which
   is far from the extracted figures. The top's table is now written from
-  the top's own extraction (run top-18), which it equals; a top routed with
-  it has not yet been extracted and compared.
+  the top's own extraction; on run top-19 it is within 2.0% on every layer,
+  and only the clock's placement resistance is off, by +7.0%.
 - `stage_margins`: global-route setup slack on the lane's 200 worst
-  endpoints differs from sign-off by up to 0.675 ns. On run top-18 all of
-  the top's 200 worst differ by more than 0.3 ns (mean +1.612 ns); timed
-  again with the top's own table, 45 (mean +0.124 ns).
+  endpoints differs from sign-off by up to 0.675 ns. On the top, 42 of the
+  200 worst differ by more than 0.3 ns (run top-19; all 200 on run top-18),
+  and 3 setup and 38 hold endpoints that met the global route margin fail
+  at sign-off (412 and 50 on run top-18).
 - `flat_timing`: the routed top with its four lane copies fails in every
   mode and corner, with sign-off's figures (setup -1.787 ns, hold -0.336
   ns, run top-18).
