@@ -166,7 +166,8 @@ The test command, which CI runs through .ci/run:
 It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
-check. Other targets:
+check. It last passed through .ci/run, with an empty HOME, on a fresh clone
+of commit 4fbd4c3. Other targets:
 
 | Target | What it builds or checks |
 |---|---|
