@@ -143,8 +143,15 @@ the slew misses are of the same kind: small drivers on nets that grew after
 the last repair. Port skew grew to 1.0 ns and clock pin slew to 376 ps,
 and one macro clock pin (the vector store's g_macro[3]) has 1.9 ns of
 slew. The router's 16 violations appear as 2 shorts and 3 rule misses on
-TopMetal1 next to the band macros. LVS had not ended when this record was
-written; DRC, power and IR drop were not run on this run.
+TopMetal1 next to the band macros. LVS (2,129 s) failed on
+the same 2 shorts, and could not take the lane as clean, because the copy
+of the configuration outside signoff/ did not find the lane's report::
+
+    FAIL  lvs          10 of 12 items passed, 2129 s
+            fail shorts: 2 shorts: net49812 [_75683_/A2 (2694.24, 300.51)] with u_motion.u_band.g_macro[1].u_sram.macro_data[51] [...], u_motion.u_band.g_macro[2].u_sram.macro_data[33] [...] with clknet_6_36_0_clktrunk_south_root_clk_regs [...]
+            error inside/sampler_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+DRC, power and IR drop were not run on this run.
 
 6 Correlation
 =============

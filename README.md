@@ -39,7 +39,7 @@ there and on run top-19.
 | Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout through `make signoff` | lane-05 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
 | Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | run by groups, not yet as one run: slack, clocks and electrical fail; placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, LVS, DRC (17,028 s), power, IR drop, rtl and gatesim pass, structure passes with its unread inputs listed; levels fails on an older lane report, goals and record give no figure outside a whole run | top-18 |
-| Top sign-off, timing, layout and logic checks | SIGNOFF PASS | slack, clocks, electrical and routing (2 shorts) fail; the other 13 that ran pass; LVS, DRC, power and IR drop not run | top-19 |
+| Top sign-off, timing, layout and logic checks | SIGNOFF PASS | slack, clocks, electrical, routing and LVS (the same 2 shorts) fail; the other 13 that ran pass; DRC, power and IR drop not run | top-19 |
 | Top power, simulated workload | | 194.8 mW, of which 145.7 mW in the four lanes | top-18 |
 | Static IR drop, top share | 1.5% | 0.134% (1.6 mV), fed at the top's TopMetal2 pins | top-18 |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
@@ -104,8 +104,8 @@ Open, each listed in signoff/pending or below:
   ns at the slow corner, 23 endpoints; -0.449 ns at the fast, 57), port
   skew is 1.0 ns, 117 pins miss their slew limit behind small drivers on
   long nets, and the router left 16 violations (2 shorts) on TopMetal1
-  by the band macros. Its LVS had not ended when this was written, and
-  DRC, power and IR drop were not run on it.
+  by the band macros, which LVS also finds. DRC, power and IR drop were
+  not run on it.
 - The top's global route stage: in run top-19 its hold repair on
   global-route parasitics took 95 minutes and left 14 setup endpoints
   negative (down to -1.531 ns) behind small cells on nets that grew in the
