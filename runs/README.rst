@@ -34,6 +34,7 @@ lane-02  fc380f9  lane     placed       +0.564    0         -0.654   n/a       n
 lane-03  e36d5e9  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 lane-04  87ad7d1  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 lane-05  8122c31  lane     signed off   +0.411    0         +0.0055  0         0        671,018
+lane-06  81b66af  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -76,6 +77,8 @@ Records:
   the same figures
 * lane_05_clean.rst: the lane from a clean checkout through ``make
   signoff``, signed off with the same figures
+* lane_06_signoff.rst: a whole lane sign-off run in the project's build
+  folder, which the top's levels check reads
 * top_01_place.rst: the first top placement, seven core chains too few
 * top_02_place.rst: the collector's slot read across the die, fixed by a
   two-stage read
