@@ -79,7 +79,7 @@ top-signoff: $(TOP)/6_final.gds
 TOP_ECO_SIGNOFF = $(BUILD)/signoff/top_eco
 TOP_ECO_CONFIG  = $(TOP)/eco/sampler.toml
 
-$(TOP)/6_1_eco.odb: $(TOP)/6_final.odb flow/sampler/eco.tcl flow/sampler/read_data.tcl $(TOP_BACKEND)
+$(TOP)/6_1_eco.odb: $(TOP)/6_final.odb flow/sampler/eco.tcl flow/sampler/read_data.tcl flow/sampler/upsize.tcl $(TOP_BACKEND)
 	@start=$$(date +%s); \
 	SPEF_DIR=$(TOP_SIGNOFF)/parasitics $(TOP_OPENROAD) flow/sampler/eco.tcl \
 	  > $(TOP)/logs/6_1_eco.log 2>&1 || { tail -20 $(TOP)/logs/6_1_eco.log; exit 1; }; \
@@ -97,13 +97,18 @@ $(TOP)/6_1_eco.gds: $(TOP)/6_1_eco.odb $(TOP_LANE_GDS) flow/sampler/stream.py
 
 top-eco: $(TOP)/6_1_eco.gds
 
-$(TOP_ECO_CONFIG): signoff/sampler.toml
+# The start cells that the ECO moved or removed (6_1_eco_changed.txt, from
+# flow/sampler/eco.tcl) are listed under except, so that every other cell
+# is held to the routed database.
+$(TOP_ECO_CONFIG): signoff/sampler.toml $(TOP)/6_1_eco.odb
 	@mkdir -p $(dir $@)
 	sed -e 's|^odb .*|odb   = "$(TOP)/6_1_eco.odb"|' \
 	    -e 's|^gds .*|gds   = "$(TOP)/6_1_eco.gds"|' $< > $@
 	printf '%s\n' '' '[frozen]' \
 	  'start = "$(TOP)/6_final.odb"' \
 	  'keep  = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]' >> $@
+	printf 'except = [%s]\n' "$$(sed 's/.*/"&"/' $(TOP)/6_1_eco_changed.txt | paste -sd, -)" >> $@
+	printf '%s\n' 'reason = "start cells that the ECO moved in legalization or removed, listed by flow/sampler/eco.tcl"' >> $@
 
 top-eco-signoff: $(TOP)/6_1_eco.gds $(TOP_ECO_CONFIG)
 	signoff run $(TOP_ECO_CONFIG) -j $(TOP_THREADS) --out $(TOP_ECO_SIGNOFF)

@@ -11,7 +11,17 @@ set ::clock_tree_built 1
 read_corners $top_macros
 read_liberty -corner slow $::env(LANE_LIB_SLOW)
 read_liberty -corner fast $::env(LANE_LIB_FAST)
-open_stage 6_final $top_sdc
+# A round reads the routed stage ECO_IN (6_final) and writes ECO_OUT
+# (6_1_eco), so that a second round can start from the first one's result.
+set eco_in  6_final
+set eco_out 6_1_eco
+if {[info exists ::env(ECO_IN)]} {
+  set eco_in $::env(ECO_IN)
+}
+if {[info exists ::env(ECO_OUT)]} {
+  set eco_out $::env(ECO_OUT)
+}
+open_stage $eco_in $top_sdc
 routing_layers top
 
 set reports $::env(FLOW_DIR)/reports
@@ -48,9 +58,9 @@ if {[dict size $spef_files] == 2} {
   }
 } else {
   puts "eco: no sign-off parasitics in '$spef_dir', extracting the routed wires"
-  extract_routed $::env(FLOW_DIR)/6_1_eco_before.spef
+  extract_routed $::env(FLOW_DIR)/${eco_out}_before.spef
 }
-report_stage 6_1_eco_before
+report_stage ${eco_out}_before
 
 # ============================================================================
 # Repair
@@ -60,8 +70,12 @@ report_stage 6_1_eco_before
 # resized and moved cells can be found afterwards.
 set block [ord::get_db_block]
 set before [dict create]
+set start_place [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[[$inst getMaster] getName] ni $filler_cells} {
+    dict set start_place [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
 }
 
 # Only the plain filler masters are taken out, as in the lane, so that no
@@ -77,12 +91,32 @@ puts "eco: $removed filler cells removed"
 
 global_route -start_incremental
 
+# Steps: driver upsizing for slew and capacitance, then setup (resizing
+# only, since with sign-off's parasitics the resizer cannot buffer a routed
+# net) and hold. The clock fanout split, the read data buffers and
+# repair_design's wire buffers (fanout, read_data, design) stay available by
+# name in ECO_STEPS; on run top-18 the wire buffers were legalized up to
+# 846 um from their place. Each run names its steps in the log.
+set steps {upsize setup hold}
+if {[info exists ::env(ECO_STEPS)]} {
+  set steps $::env(ECO_STEPS)
+}
+foreach step $steps {
+  if {$step ni {fanout read_data design upsize setup hold}} {
+    error "eco: unknown step '$step'"
+  }
+}
+puts "eco: steps $steps"
+
 # ============================================================================
 # Clock fanout
 # ============================================================================
 
-source flow/sampler/clock_fanout.tcl
-set split_nets [split_clock_fanout 8 $antenna_cell]
+set split_nets {}
+if {"fanout" in $steps} {
+  source flow/sampler/clock_fanout.tcl
+  set split_nets [split_clock_fanout 8 $antenna_cell]
+}
 
 # ============================================================================
 # Macro read data
@@ -95,12 +129,35 @@ source flow/sampler/read_data.tcl
 set read_data_reach 150
 set dbu [$block getDbUnitsPerMicron]
 set read_pins [macro_read_pins $top_macros]
-set read_buffers [buffer_far_read_data $read_pins $read_data_reach sg13g2_buf_4 eco_read_buffer]
-puts "eco: $read_buffers read data nets buffered at the macro pin"
+if {"read_data" in $steps} {
+  set read_buffers [buffer_far_read_data $read_pins $read_data_reach sg13g2_buf_4 eco_read_buffer]
+  puts "eco: $read_buffers read data nets buffered at the macro pin"
+} else {
+  foreach iterm $read_pins {
+    [$iterm getNet] setDoNotTouch 1
+  }
+}
 
 # Diodes and jumpers added at global route left a few weak drivers beyond
 # their slew limit.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+if {"design" in $steps} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+}
+
+# ============================================================================
+# Driver upsizing
+# ============================================================================
+
+# With sign-off's parasitics loaded the resizer cannot buffer a routed net
+# (RSZ-0075), and repair_design's wire buffers on nets across the lanes
+# were legalized hundreds of microns away (run top-18's ECO). A weak driver
+# on a long net is instead swapped for a stronger cell of its family, which
+# keeps its net and its wires.
+if {"upsize" in $steps} {
+  source flow/sampler/upsize.tcl
+  set upsized [upsize_violating_drivers $reports/${eco_out}_electrical.rpt sg13g2_buf_8]
+  puts "eco: $upsized drivers upsized for slew or capacitance"
+}
 
 # The new buffers' wires are only estimated here, so hold is repaired
 # 20 ps beyond the stage margin to keep the margin at sign-off.
@@ -110,12 +167,19 @@ set hold_margin [expr {$eco_hold_margin + 0.02}]
 
 # Buffers stay and pins keep their nets, so every changed net belongs to a
 # new, resized or moved cell.
-repair_timing -setup -hold \
+set repair_args [list \
   -setup_margin $eco_setup_margin \
   -hold_margin $hold_margin \
   -skip_buffer_removal \
   -skip_pin_swap \
-  -skip_last_gasp
+  -skip_last_gasp]
+if {"setup" in $steps && "hold" in $steps} {
+  repair_timing -setup -hold {*}$repair_args
+} elseif {"setup" in $steps} {
+  repair_timing -setup {*}$repair_args
+} elseif {"hold" in $steps} {
+  repair_timing -hold {*}$repair_args
+}
 
 foreach iterm $read_pins {
   [$iterm getNet] setDoNotTouch 0
@@ -177,6 +241,38 @@ foreach inst [$block getInsts] {
 foreach net $split_nets {
   dict set touched [$net getName] $net
 }
+
+# The nets in the routed database's last router violations are rerouted
+# too, from new guides: run top-19's two TopMetal1 shorts by the band
+# macros outlived every iteration of its detailed route and of its ECO's.
+if {$eco_in eq "6_final"} {
+  set drc_report $::env(FLOW_DIR)/reports/5_2_route_drc.rpt
+} else {
+  set drc_report $::env(FLOW_DIR)/reports/${eco_in}_drc.rpt
+}
+if {![file exists $drc_report]} {
+  error "eco: no router violation report $drc_report"
+}
+set file [open $drc_report]
+set violating 0
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {![string match net:* $source]} continue
+    set net [$block findNet [string range $source 4 end]]
+    if {$net eq "NULL"} {
+      close $file
+      error "eco: no net for $source in $drc_report"
+    }
+    if {[$net isSpecial]} continue
+    if {![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr violating
+    }
+  }
+}
+close $file
+puts "eco: $violating nets of the router's last violations added"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -184,28 +280,28 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $reports/6_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt
 
 # ============================================================================
 # Route
 # ============================================================================
 
 set route_args [list \
-  -output_drc $reports/6_1_eco_drc.rpt \
+  -output_drc $reports/${eco_out}_drc.rpt \
   -droute_end_iter $route_end_iteration \
   -verbose 1]
 
 detailed_route {*}$route_args
 
 for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $reports/6_1_eco_antennas_$round.rpt]} {
+  if {![check_antennas -report_file $reports/${eco_out}_antennas_$round.rpt]} {
     break
   }
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
   global_connect
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/6_1_eco_antennas.rpt
+check_antennas -report_file $reports/${eco_out}_antennas.rpt
 
 # ============================================================================
 # Fill and hand-off files
@@ -215,8 +311,36 @@ filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
-save_stage 6_1_eco
-write_def $::env(FLOW_DIR)/6_1_eco.def
+# The start cells that the round moved or removed, added to those of the
+# round it started from, go to ${eco_out}_changed.txt: the sign-off
+# configuration of the ECO lists them under [frozen] except, so that its
+# placement check holds every other cell to the routed database.
+set changed [dict create]
+set earlier $::env(FLOW_DIR)/${eco_in}_changed.txt
+if {[file exists $earlier]} {
+  set file [open $earlier]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+      dict set changed $name 1
+    }
+  }
+  close $file
+}
+dict for {name place} $start_place {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [$inst getLocation] [$inst getOrient]] ne $place} {
+    dict set changed [string map {\\ {}} $name] 1
+  }
+}
+set file [open $::env(FLOW_DIR)/${eco_out}_changed.txt w]
+foreach name [lsort [dict keys $changed]] {
+  puts $file $name
+}
+close $file
+puts "eco: [dict size $changed] start cells moved or removed since the routed database"
+
+save_stage ${eco_out}
+write_def $::env(FLOW_DIR)/${eco_out}.def
 
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -226,7 +350,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $::env(FLOW_DIR)/6_1_eco.v
+write_verilog -remove_cells $physical_only $::env(FLOW_DIR)/${eco_out}.v
 
-extract_routed $::env(FLOW_DIR)/6_1_eco.spef
-report_stage 6_1_eco
+extract_routed $::env(FLOW_DIR)/${eco_out}.spef
+report_stage ${eco_out}
