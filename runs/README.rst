@@ -20,7 +20,14 @@ run was stopped. Run top-18's and run top-19's routed rows give the final stage'
 figures on the flow's own extraction, and their sign-off rows those of a
 sign-off run of the timing and layout checks, whose DRC column is the
 router's (run top-19's hold is the slow corner's, its fast corner's is
--0.449 ns). Run top-19's global rows give its stage database timed again by
+-0.449 ns). Its ECO rows give each ECO round's end on the flow's own extraction
+and on sign-off's (s-o, the timing, layout and frozen checks; hold there is
+the fast corner's, and the DRC column is the router's violations, counted
+as sign-off's routing check counts them). Runs top-20 to top-23 ran the
+stage scripts of the working tree after commit a6e2611 on run top-19's
+databases (runs/top_20_global.rst): run top-20's row is its detailed route
+when it was stopped, and the global rows of runs top-21 and top-22 are
+the stage's end on global-route parasitics. Run top-19's global rows give its stage database timed again by
 scripts/stage_slack.tcl on global-route estimates (the first, which was
 routed, and the third, with hold repaired on placement parasitics).
 signoff.csv holds the figures of the last recorded whole
@@ -64,6 +71,17 @@ top-19   05c768a  top      global       -1.531    -7.004    -0.494   0         n
 top-19   a6e2611  top      global       +0.020    0         -1.150   0         n/a      n/a
 top-19   05c768a  top      routed       -0.156    -0.156    -0.573   0         16       n/a
 top-19   05c768a  top      sign-off     -0.864    -3.385    -0.610   0         16       1,139,500
+top-19   f04d70a  top      ECO 1        +0.578    0         -0.056   0         6        n/a
+top-19   f04d70a  top      ECO 1 s-o    +0.083    0         -0.039   0         2        n/a
+top-19   f04d70a  top      ECO 2        +0.582    0         -0.126   0         5        n/a
+top-19   f04d70a  top      ECO 2 s-o    +0.111    0         -0.077   0         2        n/a
+top-19   f04d70a  top      ECO 3        +0.582    0         -0.015   0         1        n/a
+top-19   f04d70a  top      ECO 3 s-o    +0.111    0         +0.030   0         1        n/a
+top-20   a6e2611  top      routing      n/a       n/a       n/a      0         195      n/a
+top-21   a6e2611  top      global       -1.297    -11.932   +0.027   0         n/a      n/a
+top-22   a6e2611  top      clock tree   +0.206    0         +0.073   n/a       n/a      n/a
+top-22   a6e2611  top      global       -2.539    -47.433   +0.050   0         n/a      n/a
+top-23   a6e2611  top      clock tree   +0.205    0         +0.075   n/a       n/a      n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -103,3 +121,9 @@ Records:
   its antenna reroute
 * top_19_route.rst: the top rebuilt on its own wire RC, its global route
   stage's hold repair, and its sign-off
+* top_19_eco.rst: three rounds of the top ECO stage on run top-19's routed
+  database, and their sign-off
+* top_20_global.rst: run top-19's third global route routed and stopped
+  (run top-20), hold repaired on global-route parasitics, clock nets
+  repaired and held out of the repairs, and drivers upsized after the
+  antenna repair (runs top-21 to top-23)

@@ -22,6 +22,12 @@ set cts_buffer_distance  400
 set cts_macro_cluster_size     4
 set cts_macro_cluster_diameter 300
 
+# The builder's own wire repair left a level-one net of the south tree 2 mm
+# long on a single buffer, and its SRAM clock pin at 0.87 ns of slew against
+# the macro's 0.60 after the tree and 1.9 ns at sign-off (run top-19). Clock
+# nets are buffered again once the tree is built, at most this long.
+set cts_clock_wire_length 500
+
 # The regions' trees are evened out by buffers at the start of the early
 # branches, each worth about this much at the slow corner.
 set cts_delay_step       0.09

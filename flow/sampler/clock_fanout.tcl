@@ -66,3 +66,41 @@ proc split_clock_fanout {limit diode_cell} {
   puts "clock_fanout: [llength $split_nets] clock buffers split"
   return $split_nets
 }
+
+# The repairs after the tree put wire buffers on clock nets: run top-19's
+# repair_design drove five registers and three leaf buffers of the
+# collector's group clock from one sg13g2_buf_16 1 mm away, at 376 ps of
+# clock slew. Clock nets are held while the resizer works and released after.
+proc hold_clock_nets {held} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch $held
+      incr count
+    }
+  }
+  puts "clock_fanout: [expr {$held ? "held" : "released"}] $count clock nets"
+  return $count
+}
+
+# repair_clock_nets takes the kit's strongest buffer, sg13g2_buf_16, which
+# is not on the clock cell list (flow/kit/cells.tcl): run top-22's repair put
+# 112 of them on clock nets. Each clock net driver of that master is
+# swapped for the list's strongest buffer.
+proc swap_clock_buffers {from to} {
+  set master [[ord::get_db] findMaster $to]
+  set swapped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $from} {
+        $inst swapMaster $master
+        incr swapped
+      }
+    }
+  }
+  puts "clock_fanout: $swapped clock drivers swapped from $from to $to"
+  return $swapped
+}

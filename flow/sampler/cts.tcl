@@ -57,6 +57,8 @@ clock_tree_synthesis \
 
 source flow/sampler/clock_fanout.tcl
 split_clock_fanout 8 $antenna_cell
+repair_clock_nets -max_wire_length $cts_clock_wire_length
+swap_clock_buffers sg13g2_buf_16 $cts_root_buffer
 detailed_placement -max_displacement $legalize_distance
 
 # The port budgets count from the mean arrival of the built tree, so the
@@ -74,11 +76,13 @@ report_stage 4_1_cts_tree
 # Timing repair
 # ============================================================================
 
+hold_clock_nets 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -hold \
   -setup_margin $cts_setup_margin \
   -hold_margin $cts_hold_margin \
   -skip_last_gasp
+hold_clock_nets 0
 detailed_placement -max_displacement $legalize_distance
 check_placement -verbose
 

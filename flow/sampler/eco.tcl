@@ -73,7 +73,9 @@ set before [dict create]
 set start_place [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[[$inst getMaster] getName] ni $filler_cells} {
+  # Sign-off's placement check counts no physical-only cell (run top-19's
+  # second ECO round: two moved diodes listed under except matched no change)
+  if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
     dict set start_place [$inst getName] [list [$inst getLocation] [$inst getOrient]]
   }
 }
@@ -326,10 +328,37 @@ if {[file exists $earlier]} {
   }
   close $file
 }
+# Cells that an earlier round added are no start cells of the routed
+# database, and a name under except that matches no change fails the check
+# (run top-19's third round: a buffer of the second). Each round adds its
+# own new cells to ${eco_out}_added.txt.
+set added [dict create]
+set earlier_added $::env(FLOW_DIR)/${eco_in}_added.txt
+if {[file exists $earlier_added]} {
+  set file [open $earlier_added]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+      dict set added $name 1
+    }
+  }
+  close $file
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict set added [string map {\\ {}} [$inst getName]] 1
+  }
+}
+set file [open $::env(FLOW_DIR)/${eco_out}_added.txt w]
+foreach name [lsort [dict keys $added]] {
+  puts $file $name
+}
+close $file
 dict for {name place} $start_place {
+  set plain [string map {\\ {}} $name]
+  if {[dict exists $added $plain]} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [list [$inst getLocation] [$inst getOrient]] ne $place} {
-    dict set changed [string map {\\ {}} $name] 1
+    dict set changed $plain 1
   }
 }
 set file [open $::env(FLOW_DIR)/${eco_out}_changed.txt w]

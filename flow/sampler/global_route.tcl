@@ -103,6 +103,10 @@ report_stage 5_1_grt_first
 # Repair on routed parasitics
 # ============================================================================
 
+# Clock nets are the tree's, and stay held through the repairs
+# (flow/sampler/clock_fanout.tcl).
+source flow/sampler/clock_fanout.tcl
+hold_clock_nets 1
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 global_route -start_incremental
@@ -114,15 +118,26 @@ repair_timing -setup \
   -setup_margin $grt_setup_margin \
   -skip_last_gasp
 
-# Hold is repaired on placement parasitics, which the corner-scaled table
-# gives. On global-route parasitics every hold buffer reroutes the die
-# (updateDirtyRoutes): run top-19's repair of 1,608 hold endpoints took 95
-# minutes for 25 buffers. The repair runs inside the incremental route, so
-# that the router learns the new buffers' nets; outside it, legalization
-# crashed in the router's callback (GlobalRouter::addDirtyNet, run top-19's
-# second global route).
+# Hold is repaired on the global route's own parasitics. On placement
+# parasitics the clock nets that cross the SRAM rows, which the router takes
+# round the macros, were up to 0.2 ns a stage too fast, and the trunk nets,
+# which it puts on the upper layers, up to 0.8 ns a branch too slow: hold
+# repaired to +0.051 ns there read -1.150 ns on global-route parasitics
+# (run top-19, third global route). Repairing with the router live, every
+# hold buffer rerouted the die (updateDirtyRoutes): 95 minutes for 25
+# buffers. So the global route's parasitics are written out and read back as
+# SPEF, which the resizer keeps for every net it does not touch, and only
+# the new buffers' own nets are estimated from placement. The repair runs
+# inside the incremental route, so that the router learns the new nets;
+# outside it, legalization crashed in the router's callback
+# (GlobalRouter::addDirtyNet, run top-19's second global route).
+set hold_spef $::env(FLOW_DIR)/5_1_grt_hold.spef
+estimate_parasitics -global_routing -spef_file $hold_spef
 global_route -start_incremental
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $hold_spef]_$corner.spef
+}
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement -max_displacement $legalize_distance
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_timing.rpt
@@ -149,6 +164,53 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
   -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/5_1_antennas.rpt
+
+# ============================================================================
+# Drivers after the antenna repair
+# ============================================================================
+
+# Jumpers and diodes reroute the nets they mend, and some grow well past
+# what their drivers were sized for: on run top-21's global route a
+# sg13g2_buf_1 drove 0.57 pF at 2.4 ns (setup -1.297 ns), after the setup
+# repair had ended at +0.040 ns. The drivers of nets over their slew or
+# capacitance limit are swapped for the strongest cell of their family
+# (flow/sampler/upsize.tcl), which keeps every wire; the run top-19 ECO that
+# did so on sign-off's parasitics took setup from -0.864 ns to -0.240 ns.
+# The parasitics are estimated before the incremental route starts, since
+# once it has started the router holds no routes to estimate from (EST-0005).
+# A driver with no stronger cell (run top-22: a sg13g2_nor2_2 on 0.49 pF at
+# 3.1 ns of slew, setup -2.539 ns) is left to repair_design, with the clock
+# nets held as before.
+source flow/sampler/upsize.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+set upsized [upsize_violating_drivers $reports/5_1_grt_electrical.rpt]
+puts "global_route: $upsized drivers upsized after the antenna repair"
+detailed_placement -max_displacement $legalize_distance
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_upsize.rpt
+
+# The macros' read data nets are held again for it (RSZ-0169 on their
+# Liberty limit, flow/sampler/read_data.tcl) and released after.
+source flow/sampler/read_data.tcl
+set read_pins [macro_read_pins $top_macros]
+foreach iterm $read_pins {
+  [$iterm getNet] setDoNotTouch 1
+}
+# A global-route estimate leaves the nets that the upsizing changed marked
+# stale, and repair_design then stops (EST-0104, run top-23); a placement
+# estimate clears the marks first.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+hold_clock_nets 1
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+hold_clock_nets 0
+foreach iterm $read_pins {
+  [$iterm getNet] setDoNotTouch 0
+}
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_distance
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_congestion_final.rpt
+check_placement -verbose
 
 # Buffers and diodes need their supply pins joined
 global_connect

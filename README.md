@@ -20,19 +20,24 @@ integration notes are doc/integration.rst.
 Each figure below names the run that made it, and runs/README.rst gives
 the commit of every run. The figures of the lane come from run lane-04,
 which rebuilt the lane from an empty build folder with the flow of commit
-87ad7d1, and run lane-05, in which `make signoff` rebuilt it from a clean
-checkout of commit 8122c31 with equal figures and SIGNOFF PASS. The lane's
-RTL is unchanged since commit fc380f9. The function figures come from
-commit c5c8b28, whose RTL is the frozen one, and commit 1799802 for the
-top bench. The top's sign-off figures come from run top-18, which took run
-top-17's clock tree database (commit 6861ea0's flow, die of 5,544 x 3,465
-um) through the global route, detailed route, fill and final stages of
-commit 7af9a21 to GDS, and from run top-19, which rebuilt the top from its
-floorplan with the flow of commit 05c768a (the top's own wire RC, scaled
-to sign-off's corners). The project is **not signed off**: the lane
+87ad7d1, run lane-05, in which `make signoff` rebuilt it from a clean
+checkout of commit 8122c31 with equal figures and SIGNOFF PASS, and run
+lane-06, a whole sign-off run of the same lane in the project's build
+folder with the configuration of commit 81b66af (SIGNOFF PASS, 29 checks,
+the lock included). The lane's RTL is unchanged since commit fc380f9. The
+function figures come from commit c5c8b28, whose RTL is the frozen one,
+and commit 1799802 for the top bench. The top's sign-off figures come from
+run top-18 (the first routed top, commit 7af9a21's back end), run top-19
+(rebuilt from its floorplan with the flow of commit 05c768a, on the top's
+own wire RC) and three rounds of the ECO stage on run top-19's routed
+database (runs/top_19_eco.rst; commit f04d70a's stage and the fixes of the
+commit that records them). The project is **not signed off**: the lane
 passes sign-off; on the top, every check has run once on run top-18, by
-groups and not as one whole run, and slack, clocks and electrical fail
-there and on run top-19.
+groups; after the third ECO round, setup and hold are met in both modes at
+every corner, and the clock checks (port skew, clock pin slew), one SRAM
+clock pin's slew and one router spacing violation remain. DRC, LVS, power
+and IR drop have not run on the ECO's result, and no whole top sign-off run
+has finished.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,6 +45,7 @@ there and on run top-19.
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
 | Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | run by groups, not yet as one run: slack, clocks and electrical fail; placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, LVS, DRC (17,028 s), power, IR drop, rtl and gatesim pass, structure passes with its unread inputs listed; levels fails on an older lane report, goals and record give no figure outside a whole run | top-18 |
 | Top sign-off, timing, layout and logic checks | SIGNOFF PASS | slack, clocks, electrical, routing and LVS (the same 2 shorts) fail; the other 13 that ran pass; DRC, power and IR drop not run | top-19 |
+| Top ECO, three rounds, timing, layout and frozen checks | SIGNOFF PASS | slack passes (39 of 39); 1 slew pin (an SRAM clock pin on a clock net); 1 spacing violation and no short on TopMetal1; clocks as run top-19; frozen passes on a list cut to the routed database's cells; antenna, parasitics, corners pass; DRC, LVS, power, IR drop not run | top-19 ECO |
 | Top power, simulated workload | | 194.8 mW, of which 145.7 mW in the four lanes | top-18 |
 | Static IR drop, top share | 1.5% | 0.134% (1.6 mV), fed at the top's TopMetal2 pins | top-18 |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
@@ -47,8 +53,9 @@ there and on run top-19.
 | Placed slow-corner slack, top | no worse than -0.48 ns | -0.425 ns on the top's own wire RC (+0.079 ns on the lane's, run top-17) | top-19 |
 | Top after the clock tree | | setup +0.224 ns, hold +0.076 ns (fast) | top-19 |
 | Global route, top | no overflow | 0; setup -1.531 ns (14 endpoints), hold -0.494 ns (fast) at the stage's end; with hold repaired on placement parasitics, setup +0.020 ns | top-19 |
+| Global route, top, hold on its own parasitics | no overflow | 0; hold +0.050 ns on global-route parasitics (runs top-21 to top-23, from -1.149 ns on 1,636 endpoints before the clock tree changes and -0.780 ns on 463 after); setup after the antenna repair: see runs/top_20_global.rst | top-21 to top-23 |
 | Detailed route, top | no violation | 16 router violations on TopMetal1 by the band macros, 0 antenna violations (run top-18: 0 and 0) | top-19 |
-| Core clock, slow corner, OCV, top | 9.62 ns | setup -0.864 ns (17 endpoints), hold -0.610 ns (slow, 23 endpoints) and -0.449 ns (fast, 57); run top-18: -1.787 ns (414) and -0.336 ns (fast, 108) | top-19 |
+| Core clock, slow corner, OCV, top | 9.62 ns | after three ECO rounds: setup +0.111 ns, hold +0.113 ns (slow) and +0.030 ns (fast); before them -0.864 ns (17 endpoints), -0.610 ns (slow, 23) and -0.449 ns (fast, 57); run top-18: -1.787 ns (414) | top-19 ECO |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
 | Lane utilization | 52% | 51.8% routed | lane-04 |
@@ -80,56 +87,63 @@ testbenches (19 runs) with coverage and mutants in CI; constraints for
 `func` and `shift` at both levels; the lane flow from synthesis to GDS and
 views, rebuilt from an empty build folder with the same figures, its
 sign-off, and an ECO stage whose result passes sign-off; the top flow
-to GDS, routed with no router or antenna violation; the own checks (four-state
+to GDS, routed with no router or antenna violation (run top-18); the top's
+ECO stage, run through three rounds to a routed database that meets
+setup and hold at sign-off; the own checks (four-state
 reset check, scan shift, floorplan and scan targets, RC correlation,
 stage margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's sign-off. Run top-18's checks, run by groups, failed slack
-  (setup -1.787 ns on 414 endpoints, hold -0.336 ns on 108), clocks and
-  electrical (209 macro read data pins up to 631 fF against 64 fF, ten
-  clock roots with 16 loads); DRC, power, IR drop, rtl, gatesim and the
-  rest pass. levels failed because the lane's report in the build folder
-  is an older run that failed record (run lane-05's whole run passed, in
-  another build folder), and goals and record give no figure outside a
-  whole run; no whole run has been made on the top. Most of run top-18's
-  setup misses came from the table of wire RC that its stages read, which
-  was written from the lane and is 25 to 30% low in Metal4 and Metal5
-  capacitance on the top (runs/top_18_correlation.rst). Run top-19 rebuilt
-  the top on its own table, scaled to sign-off's corners, with far read
-  data buffered at the macro pins and the clock roots split
-  (runs/top_19_route.rst): setup misses fell to 17 endpoints (-0.864 ns)
-  and no macro read data pin is over its limit, but hold is worse (-0.610
-  ns at the slow corner, 23 endpoints; -0.449 ns at the fast, 57), port
-  skew is 1.0 ns, 117 pins miss their slew limit behind small drivers on
-  long nets, and the router left 16 violations (2 shorts) on TopMetal1
-  by the band macros, which LVS also finds. DRC, power and IR drop were
-  not run on it.
-- The top's global route stage: in run top-19 its hold repair on
-  global-route parasitics took 95 minutes and left 14 setup endpoints
-  negative (down to -1.531 ns) behind small cells on nets that grew in the
-  last reroutes, and no repair follows the antenna repair. Hold is now
-  repaired on placement parasitics (commit a6e2611): that stage ends at
-  setup +0.020 ns in 2,717 s, but its database has not been routed.
-- The ECO stage (flow/sampler/eco.tcl) has not run to its end. Its fourth
-  attempt on run top-18 (runs/top_18_eco.rst) reached -1.275 ns by
-  resizing only, since the resizer cannot buffer on sign-off's parasitics,
-  legalized 125 wire buffers up to 846 um from their places, and its
-  antenna reroute left 686 router violations when it was stopped.
+- The top's sign-off. Run top-18's checks, run by groups, failed slack,
+  clocks and electrical; DRC, power, IR drop, rtl, gatesim and the rest
+  passed there. Run top-19 rebuilt the top on its own wire RC
+  (runs/top_19_route.rst): setup -0.864 ns on 17 endpoints, hold -0.610
+  ns, 117 slew pins and 2 router shorts on TopMetal1 by the band macros,
+  which LVS also finds. Three rounds of the ECO stage on its routed
+  database (runs/top_19_eco.rst) met setup and hold in both modes at every
+  corner and left one SRAM clock pin over its slew limit (2.315 ns against
+  0.595 ns, on a clock net that the ECO leaves alone), one spacing
+  violation on TopMetal1 and the clock misses below. The ECO's result has
+  had only the timing, layout and frozen checks; DRC, LVS, power, IR drop
+  and the function and logic checks have not run on it. A whole top
+  sign-off run on run top-19's routed database (before the ECO) was
+  running at this landing.
+- The two TopMetal1 nets by the band macros (a read data net of the band
+  SRAMs and a south clock net over them) keep one spacing violation after
+  three reroutes from new guides; a routing fix for the area over the band
+  macros is still to be found.
+- The next top build. The clock tree and global route stages now hold
+  the clock nets out of the resizer's repairs, repair long clock nets
+  after the tree (sg13g2_buf_8 only), repair hold on the global route's own
+  parasitics, and upsize and repair the drivers that the antenna repair
+  leaves weak (runs/top_20_global.rst). They were judged at the clock tree
+  and global route on runs top-21 to top-23; no top has been routed with
+  them. Run top-20, the detailed route of run top-19's third global route,
+  was stopped after 15 iterations at 195 violations, since it did not
+  converge.
+- The ECO stage needs a round for each handful of hold endpoints that
+  rerouting moves (1 endpoint after round 1, 2 after round 2, none after
+  round 3), and `make top-eco` runs one round only; the later rounds ran
+  with ECO_IN and ECO_OUT set by hand. Setup on nets that need a new
+  buffer cannot be repaired on sign-off's parasitics (RSZ-0075); upsizing
+  and buffers placed by insert_buffer served instead.
 - Within each clock region the latency still spreads over about 1.2 to
   1.6 ns, because the tree builder does not balance a clock gate's tree
-  against the ungated registers when it is given the gated nets, and hold
-  repair inserts about 3,600 buffers. Sign-off measures it as port
-  registers up to 0.760 ns from the mean arrival (120 of 493, at most
-  0.5 ns) and clock pin slew up to 338 ps at the typical corner (run
-  top-18).
+  against the ungated registers when it is given the gated nets, and the
+  regions are balanced on placement parasitics, which misjudge the trunk
+  nets by up to 0.8 ns (runs/top_20_global.rst). Sign-off measures port
+  registers up to 0.996 ns from the mean arrival (121 of 493, at most
+  0.5 ns) and clock pin slew up to 376 ps at the typical corner (164 pins,
+  at most 150 ps) on run top-19 after its ECO. The clock pin slew comes
+  from repair_design's wire buffers on clock nets, which the flow now
+  prevents; the port skew is not yet addressed.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   every check, rebuilt and signed off the lane (run lane-05). Its top part
   reached the detailed route and ended with that session, so it has not run
   through; a top build and a whole top sign-off run take longer than a
-  session (the top's DRC alone took 17,028 s). It does not take the lane's
-  ECO stage.
+  session (the top's DRC alone took 17,028 s), so it needs a build folder
+  that lasts from one session to the next. It does not take the ECO stage.
 - `rc_correlation`: the lane was built with the platform's wire RC, which
   is far from the extracted figures. The top's table is now written from
   the top's own extraction; on run top-19 it is within 2.0% on every layer,
@@ -174,6 +188,8 @@ of commit 4fbd4c3. Other targets:
 | `make bench` | both testbenches through tb/run.sh |
 | `make lane-place`, `make lane-final`, `make lane-gds`, `make lane-views` | lane stages, GDS and hand-off views |
 | `make top-place`, `make top-picture`, `make top-check-floorplan` | top stages through placement and the top's floorplan targets |
+| `make top-gds`, `make top-signoff` | top stages from the clock tree to GDS, and the top's whole sign-off run |
+| `make top-eco`, `make top-eco-signoff` | one ECO round on the routed top (flow/sampler/eco.tcl) and its sign-off with a [frozen] table |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off and own checks |
 | `make scan-shift`, `make xcheck` | own scan shift and four-state checks |
 | `make correlation` | RC, stage-margin and flat-timing checks |
