@@ -27,7 +27,8 @@ as sign-off's routing check counts them). Runs top-20 to top-23 ran the
 stage scripts of the working tree after commit a6e2611 on run top-19's
 databases (runs/top_20_global.rst): run top-20's row is its detailed route
 when it was stopped, and the global rows of runs top-21 and top-22 are
-the stage's end on global-route parasitics. Run top-19's global rows give its stage database timed again by
+the stage's end on global-route parasitics (run top-23's global row ran
+the stage as committed in dd2983c). Run top-19's global rows give its stage database timed again by
 scripts/stage_slack.tcl on global-route estimates (the first, which was
 routed, and the third, with hold repaired on placement parasitics).
 signoff.csv holds the figures of the last recorded whole
@@ -82,6 +83,7 @@ top-21   a6e2611  top      global       -1.297    -11.932   +0.027   0         n
 top-22   a6e2611  top      clock tree   +0.206    0         +0.073   n/a       n/a      n/a
 top-22   a6e2611  top      global       -2.539    -47.433   +0.050   0         n/a      n/a
 top-23   a6e2611  top      clock tree   +0.205    0         +0.075   n/a       n/a      n/a
+top-23   dd2983c  top      global       +0.145    0         +0.011   0         n/a      n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:

@@ -133,4 +133,22 @@ that attempt::
         final |  ... |   0.051 |   0.000 | ...
     global_route: 3 drivers upsized after the antenna repair
 
-The second attempt, on 6 threads, had not ended at this record.
+The second attempt, on 6 threads, took 2,938 s::
+
+    first route                         24 min 38 s, no overflow
+    repair_design                       472 buffers in 449 nets
+    setup repair                        +0.111 ns, no endpoint left
+    [INFO RSZ-0046] Found 463 endpoints with hold violations.
+        final |  ... |   0.051 |   0.000 | u_collector.group_pixel[2][8]$_DFF_P_/D
+    antennas                            1,143 jumpers and 315 diodes
+    global_route: 3 drivers upsized after the antenna repair
+    repair_design                       45 buffers in 28 nets
+    stage end, global-route parasitics  setup +0.145 ns, hold +0.011 ns,
+                                        no slew or capacitance violator
+                                        (but the SRAM read data pins that
+                                        sign-off holds to the SDC), no
+                                        overflow
+
+This is the first global route of the top that ends with setup and hold
+met on its own parasitics and no electrical violator. Its detailed route
+was started at this record (8 threads).

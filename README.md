@@ -53,7 +53,7 @@ has finished.
 | Placed slow-corner slack, top | no worse than -0.48 ns | -0.425 ns on the top's own wire RC (+0.079 ns on the lane's, run top-17) | top-19 |
 | Top after the clock tree | | setup +0.224 ns, hold +0.076 ns (fast) | top-19 |
 | Global route, top | no overflow | 0; setup -1.531 ns (14 endpoints), hold -0.494 ns (fast) at the stage's end; with hold repaired on placement parasitics, setup +0.020 ns | top-19 |
-| Global route, top, hold on its own parasitics | no overflow | 0; hold +0.050 ns on global-route parasitics (runs top-21 to top-23, from -1.149 ns on 1,636 endpoints before the clock tree changes and -0.780 ns on 463 after); setup after the antenna repair: see runs/top_20_global.rst | top-21 to top-23 |
+| Global route, top, with the clock tree and global route stages of commit dd2983c | no overflow | 0; setup +0.145 ns, hold +0.011 ns on global-route parasitics, no slew or capacitance violator (hold before its repair: -0.780 ns on 463 endpoints; -1.149 ns on 1,636 without the clock tree changes, run top-21) | top-23 |
 | Detailed route, top | no violation | 16 router violations on TopMetal1 by the band macros, 0 antenna violations (run top-18: 0 and 0) | top-19 |
 | Core clock, slow corner, OCV, top | 9.62 ns | after three ECO rounds: setup +0.111 ns, hold +0.113 ns (slow) and +0.030 ns (fast); before them -0.864 ns (17 endpoints), -0.610 ns (slow, 23) and -0.449 ns (fast, 57); run top-18: -1.787 ns (414) | top-19 ECO |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
@@ -117,9 +117,11 @@ Open, each listed in signoff/pending or below:
   the clock nets out of the resizer's repairs, repair long clock nets
   after the tree (sg13g2_buf_8 only), repair hold on the global route's own
   parasitics, and upsize and repair the drivers that the antenna repair
-  leaves weak (runs/top_20_global.rst). They were judged at the clock tree
-  and global route on runs top-21 to top-23; no top has been routed with
-  them. Run top-20, the detailed route of run top-19's third global route,
+  leaves weak (runs/top_20_global.rst). Run top-23, from run top-19's
+  placed database, ends its global route with setup +0.145 ns and hold
+  +0.011 ns on global-route parasitics and no electrical violator; its
+  detailed route was started at this landing, and no top has yet been
+  routed with these stages. Run top-20, the detailed route of run top-19's third global route,
   was stopped after 15 iterations at 195 violations, since it did not
   converge.
 - The ECO stage needs a round for each handful of hold endpoints that
@@ -181,7 +183,7 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit 4fbd4c3. Other targets:
+of commit dd2983c (about 25 minutes on 4 cores, beside other runs). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
