@@ -97,13 +97,14 @@ $(TOP)/6_1_eco.gds: $(TOP)/6_1_eco.odb $(TOP_LANE_GDS) flow/sampler/stream.py
 
 top-eco: $(TOP)/6_1_eco.gds
 
+# Only the [files] section is rewritten: the lane macro's own gds line stays.
 # The start cells that the ECO moved or removed (6_1_eco_changed.txt, from
 # flow/sampler/eco.tcl) are listed under except, so that every other cell
 # is held to the routed database.
 $(TOP_ECO_CONFIG): signoff/sampler.toml $(TOP)/6_1_eco.odb
 	@mkdir -p $(dir $@)
-	sed -e 's|^odb .*|odb   = "$(TOP)/6_1_eco.odb"|' \
-	    -e 's|^gds .*|gds   = "$(TOP)/6_1_eco.gds"|' $< > $@
+	sed -e '/^\[files\]/,/^\[/ s|^odb .*|odb   = "$(TOP)/6_1_eco.odb"|' \
+	    -e '/^\[files\]/,/^\[/ s|^gds .*|gds   = "$(TOP)/6_1_eco.gds"|' $< > $@
 	printf '%s\n' '' '[frozen]' \
 	  'start = "$(TOP)/6_final.odb"' \
 	  'keep  = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]' >> $@

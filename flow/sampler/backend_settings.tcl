@@ -58,6 +58,9 @@ set grt_hold_margin      0.05
 # lightly.
 set grt_adjustments      {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.1 TopMetal1 0.1}
 set grt_rounds           30
+# TopMetal1 tracks from the global route on: x and y pitch, x and y offset,
+# in um. The least pitch is width plus spacing, 1.64 + 1.64 um.
+set top_metal1_tracks    {3.28 3.28 1.64 1.64}
 set antenna_cell         sg13g2_antennanp
 set antenna_pin          A
 set antenna_iterations   5

@@ -17,6 +17,24 @@ source flow/kit/corner_rc.tcl
 scale_corner_rc flow/kit/layer_rc.tcl
 routing_layers top
 
+# TopMetal1 tracks at the layer's least pitch. The kit's track table puts
+# them 2.28 um apart, but TopMetal1's least width and spacing are both
+# 1.64 um, so wires on neighbouring tracks break TopMetal1.b, and the global
+# router counts 1.44 times the tracks that the detailed router can use.
+# Over the band macros, which 215 nets cross at g_macro[1] alone, run
+# top-23's detailed route still had 297 of its 722 violations on TopMetal1
+# at its tenth iteration. The lane routes no signal on TopMetal1, and no top
+# stage before this one reads its tracks (the placer is timing driven only,
+# the pins are on Metal2 and Metal3), so the tracks are set here, where the
+# routers first read them.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm1_grid [[ord::get_db_block] findTrackGrid $tm1]
+if {$tm1_grid ne "NULL"} {
+  odb::dbTrackGrid_destroy $tm1_grid
+}
+lassign $top_metal1_tracks tm1_x tm1_y tm1_x_offset tm1_y_offset
+make_tracks TopMetal1 -x_pitch $tm1_x -y_pitch $tm1_y -x_offset $tm1_x_offset -y_offset $tm1_y_offset
+
 # The top uses under a fifth of its routing, but the buses from the corridor
 # turn into the south strip beside the lane cluster. With the lane's derating
 # ten rounds left an overflow of 4,169, of which 3,887 lay over the lanes on
