@@ -32,6 +32,11 @@ set cts_clock_wire_length 500
 # branches, each worth about this much at the slow corner.
 set cts_delay_step       0.09
 
+# Port registers go behind chains of leaf buffers, each worth about this
+# much at the slow corner, until their leaves arrive at the mean.
+set cts_port_buffer      sg13g2_buf_2
+set cts_port_step        0.11
+
 # ============================================================================
 # Margins
 # ============================================================================

@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # The lane cluster fills the north-east of the die, and the top's sinks lie
-# round it in three regions: the north strip, the south strip with its port
-# band, and the west column. One builder tree over all of them put branch
-# points inside the lanes, whose buffers the legalizer then moved up to
-# 1.1 mm, and that gave 2 ns of skew (run top-12). Each region therefore gets
-# a root and a tree of its own, fed by a trunk that runs round the lanes.
+# round it in four regions: the north strip, the south strip with its port
+# band, the row between the two SRAM rows, and the west column. One builder
+# tree over all of them put branch points inside the lanes, whose buffers
+# the legalizer then moved up to 1.1 mm, and that gave 2 ns of skew (run
+# top-12). Each region therefore gets a root and a tree of its own, fed by a
+# trunk that runs round the lanes and the macros.
 
 set trunk_block  [ord::get_db_block]
 set trunk_dbu    [$trunk_block getDbUnitsPerMicron]
@@ -20,7 +21,7 @@ set trunk_master [[ord::get_db] findMaster $cts_root_buffer]
 set lanes_left   1e12
 set lanes_bottom 1e12
 set lanes_top    0
-set sram_top     0
+set sram_boxes   {}
 foreach inst [$trunk_block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -30,7 +31,23 @@ foreach inst [$trunk_block getInsts] {
     set lanes_bottom [expr {min($lanes_bottom, [$box yMin])}]
     set lanes_top    [expr {max($lanes_top, [$box yMax])}]
   } else {
-    set sram_top [expr {max($sram_top, [$box yMax])}]
+    lappend sram_boxes [list [$box yMin] [$box yMax]]
+  }
+}
+
+# The band's SRAM row is the upper one, and the strip between it and the
+# vector store's row below holds both rows' clock pins and read registers.
+set sram_top [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 1}]]
+set band_bottom $sram_top
+foreach box $sram_boxes {
+  if {[lindex $box 1] == $sram_top} {
+    set band_bottom [expr {min($band_bottom, [lindex $box 0])}]
+  }
+}
+set strip_bottom [[$trunk_block getCoreArea] yMin]
+foreach box $sram_boxes {
+  if {[lindex $box 1] < $band_bottom} {
+    set strip_bottom [expr {max($strip_bottom, [lindex $box 1])}]
   }
 }
 
@@ -55,10 +72,19 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 # The north strip starts at the west lanes' edge and the south strip at the
 # corridor, so the west column also holds the corner north-west of the lanes.
 # The lane clock pins lie on the lanes' outer edges.
+#
+# Sinks below the band's SRAM row form a region of their own, fed along the
+# corridor. In one south tree, nets from branch points above the row to
+# sinks below it were routed round the macros: clkbuf_3_1_0 of run top-23
+# drove 0.094 pF after the tree and 0.538 pF at global route, and clocked
+# the vector store's read registers 0.5 ns later than planned.
 proc clock_region {x y} {
   set reach [expr {round(2 * $::lane_channel * $::trunk_dbu)}]
   if {$y >= $::lanes_top - $reach && $x >= $::lanes_left - $reach} {
     return north
+  }
+  if {$y < $::band_bottom + $reach && $x >= $::keepout_right} {
+    return strip
   }
   if {$y <= $::lanes_bottom + $reach && $x >= $::keepout_right} {
     return south
@@ -78,7 +104,7 @@ proc sink_location {iterm} {
 
 # The lane clock pins take branches of their own, because they must lead
 # the registers by the lanes' insertion delay.
-set regions {north south west lanes_north lanes_south}
+set regions {north south strip west lanes_north lanes_south}
 foreach region $regions {
   dict set region_sinks $region {}
   dict set region_box $region [list 1e12 1e12 0 0]
@@ -100,14 +126,16 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Each root stands at the middle of its sinks, the south root in the port
-# band above the reference band's macros and the north root in the north
-# strip's middle.
+# band above the reference band's macros, the strip root between the two
+# SRAM rows and the north root in the north strip's middle.
 foreach region $regions {
   lassign [dict get $region_box $region] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   if {$region in {south lanes_south}} {
     set y [expr {($sram_top + $lanes_bottom) / 2}]
+  } elseif {$region eq "strip"} {
+    set y [expr {($strip_bottom + $band_bottom) / 2}]
   } elseif {$region in {north lanes_north}} {
     set y [expr {($lanes_top + $core_top) / 2}]
   }
@@ -122,8 +150,11 @@ foreach region $regions {
 
 # A buffer every cts_buffer_distance along a Manhattan path. The path's last
 # buffer is the region's root.
-proc trunk_buffer {name input_net x y} {
-  set inst [odb::dbInst_create $::trunk_block $::trunk_master $name]
+proc trunk_buffer {name input_net x y {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set inst [odb::dbInst_create $::trunk_block $master $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set output_net [odb::dbNet_create $::trunk_block ${name}_clk]
@@ -207,31 +238,67 @@ regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 close $file
 puts "clock_trunk: lane insertion delay $lane_insertion ns"
 
-# Mean slow-corner clock arrival at the registers of each region, and at
-# the lanes' registers behind their clock pins
-proc region_latency {} {
-  set sum   [dict create]
-  set count [dict create]
-  set samples {}
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {![string match "*df*" [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set region [clock_region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    lappend samples $region [get_property $pin arrival_max_rise]
+# Registers and lanes below each region's root, followed through the
+# tree's buffers and the clock gates, so that a gated register counts in the
+# region of its gate. Grouped by place instead, the north strip's mean took
+# in the west tree's late gated registers, and the north tree ended 0.4 ns
+# before the mean (run top-23).
+proc branch_members {} {
+  set found [dict create]
+  foreach region $::regions {
+    set pending [list [dict get $::region_net $region]]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "*df*" $master] || $master eq $::lane_master} {
+          dict set found [$inst getName] $region
+        } elseif {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+    }
   }
+  return $found
+}
+
+# Slow-corner clock arrival at each member register
+proc member_arrivals {members} {
+  set arrival [dict create]
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+    if {[dict exists $members $name]} {
+      dict set arrival $name [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrival
+}
+
+# Mean arrival of each region, the lanes' with their insertion delay
+proc region_latency {} {
+  set members [branch_members]
+  set arrival [member_arrivals $members]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::lane_master} continue
-    set region lanes_[clock_region {*}[sink_location [$inst findITerm clk]]]
     set pin [get_pins [$inst getName]/clk]
-    lappend samples $region [expr {[get_property $pin arrival_max_rise] + $::lane_insertion}]
+    dict set arrival [$inst getName] [expr {[get_property $pin arrival_max_rise] + $::lane_insertion}]
   }
-  foreach {region arrival} $samples {
+  set sum   [dict create]
+  set count [dict create]
+  dict for {name arrival} $arrival {
+    set region [dict get $members $name]
+    dict incr count $region
     if {![dict exists $sum $region]} {
       dict set sum $region 0.0
     }
     dict set sum $region [expr {[dict get $sum $region] + $arrival}]
-    dict incr count $region
   }
   set latency [dict create]
   foreach region [dict keys $count] {
@@ -276,6 +343,100 @@ proc balance_regions {step} {
         incr added $count
       }
     }
+    if {$added == 0} break
+  }
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Port budgets count from the mean arrival at all the core registers, and
+# the gated trees arrive after the free leaves that carry the port
+# registers: the tile and address registers of run top-23 came about 0.5 ns
+# before the mean at global route. Each leaf's port registers are moved
+# behind a chain of leaf buffers that makes up the difference. The resets
+# and test controls are left out, because sign-off holds them by a max
+# delay or by case analysis.
+proc port_registers {members} {
+  set skipped {clk hclk rst_n hresetn scan_en test_mode}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $skipped} {
+      lappend inputs $port
+    }
+  }
+  set found [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[dict exists $members [$inst getName]] && [string match "*df*" [[$inst getMaster] getName]]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return $found
+}
+
+proc delay_leaf {iterms count master} {
+  set net [[lindex $iterms 0] getNet]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] dx dy
+    incr x $dx
+    incr y $dy
+    $iterm disconnect
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [trunk_buffer clkport_$::port_buffers $net $x $y $master]
+    incr ::port_buffers
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+set port_buffers 0
+
+proc balance_port_registers {step cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set members [branch_members]
+  set ports [port_registers $members]
+  puts "clock_trunk: [dict size $ports] port registers on clk"
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set arrival [member_arrivals $members]
+    set values [dict values $arrival]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+    set leaves [dict create]
+    dict for {name inst} $ports {
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || ![dict exists $arrival $name]} continue
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+    set added 0
+    set earliest 0.0
+    set latest 0.0
+    dict for {net iterms} $leaves {
+      set offset 0.0
+      foreach iterm $iterms {
+        set offset [expr {$offset + [dict get $arrival [[$iterm getInst] getName]] - $mean}]
+      }
+      set offset [expr {$offset / [llength $iterms]}]
+      set earliest [expr {min($earliest, $offset)}]
+      set latest [expr {max($latest, $offset)}]
+      set buffers [expr {int(floor(-$offset / $step + 0.5))}]
+      if {$buffers > 0} {
+        delay_leaf $iterms $buffers $master
+        incr added $buffers
+      }
+    }
+    puts [format "clock_trunk: round %d mean %.3f ns, port leaves %+.3f to %+.3f ns, %d buffers added" \
+      $round $mean $earliest $latest $added]
     if {$added == 0} break
   }
 }

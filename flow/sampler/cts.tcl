@@ -69,6 +69,10 @@ read_sdc $top_sdc
 balance_regions $cts_delay_step
 detailed_placement -max_displacement $legalize_distance
 read_sdc $top_sdc
+
+balance_port_registers $cts_port_step $cts_port_buffer
+detailed_placement -max_displacement $legalize_distance
+read_sdc $top_sdc
 estimate_parasitics -placement
 report_stage 4_1_cts_tree
 
