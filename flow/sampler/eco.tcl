@@ -168,11 +168,16 @@ set eco_hold_margin  0.03
 set hold_margin [expr {$eco_hold_margin + 0.02}]
 
 # Buffers stay and pins keep their nets, so every changed net belongs to a
-# new, resized or moved cell.
+# new, resized or moved cell. The resizer cannot build a buffer tree from
+# the routed database (RSZ-0075 on run top-19, and RSZ-0074 stopped run
+# top-24's first round), so setup is repaired by sizing alone and the
+# buffers that upsizing needs come from insert_buffer.
 set repair_args [list \
   -setup_margin $eco_setup_margin \
   -hold_margin $hold_margin \
   -skip_buffer_removal \
+  -skip_buffering \
+  -skip_gate_cloning \
   -skip_pin_swap \
   -skip_last_gasp]
 if {"setup" in $steps && "hold" in $steps} {
