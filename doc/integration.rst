@@ -100,7 +100,9 @@ Top           TopMetal1 and TopMetal2. TopMetal2 carries power only and is
 
 Signals use Metal1 to Metal5 inside the lanes and Metal2 to TopMetal1 in
 the top, so the chip must route nothing but power over the block on
-TopMetal2. The static IR drop limit of 3% per rail is shared as 1.5% in the
+TopMetal2. The top's TopMetal1 signal tracks are 3.28 um apart (least
+width plus least spacing), not on the kit's 2.28 um track table, which
+breaks TopMetal1.b between neighbouring wires. The static IR drop limit of 3% per rail is shared as 1.5% in the
 lanes and 1.5% in the top. The chip grid's own drop to the block's
 TopMetal2 is not part of that figure.
 

@@ -31,8 +31,13 @@ the stage's end on global-route parasitics (run top-23's global row ran
 the stage as committed in dd2983c). Run top-19's global rows give its stage database timed again by
 scripts/stage_slack.tcl on global-route estimates (the first, which was
 routed, and the third, with hold repaired on placement parasitics).
-signoff.csv holds the figures of the last recorded whole
-sign-off run of each level.
+Run top-19's ECO 3 whole row is the whole sign-off run of round 3's
+result (SIGNOFF FAIL, 27 checks passed; its DRC column is sign-off's DRC).
+Runs top-24 and top-25 take the global route stage with TopMetal1 tracks
+at 3.28 um (runs/top_24_route.rst); their overflow column is the first
+route's, and their sign-off rows' hold is the fast corner's. signoff.csv
+holds the figures of the last recorded whole sign-off run of each level;
+no whole top run has been recorded yet.
 
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 Run      Commit   Level    Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC      Area (um2)
@@ -84,6 +89,14 @@ top-22   a6e2611  top      clock tree   +0.206    0         +0.073   n/a       n
 top-22   a6e2611  top      global       -2.539    -47.433   +0.050   0         n/a      n/a
 top-23   a6e2611  top      clock tree   +0.205    0         +0.075   n/a       n/a      n/a
 top-23   dd2983c  top      global       +0.145    0         +0.011   0         n/a      n/a
+top-19   f04d70a  top      ECO 3 whole  +0.111    0         +0.030   0         1        1,143,497
+top-24   df6f5cf  top      global       -0.317    -1.074    -0.134   8         n/a      n/a
+top-24   df6f5cf  top      routed       +0.121    0         -0.169   8         0        n/a
+top-24   df6f5cf  top      sign-off     -0.510    -2.267    -0.152   8         0        n/a
+top-24   02f542e  top      ECO 1 s-o    -0.346    -0.606    -0.022   8         0        n/a
+top-25   ff59d83  top      clock tree   +0.153    0         +0.054   n/a       n/a      n/a
+top-25   ff59d83  top      global       -0.318    -1.486    -0.031   26        n/a      n/a
+top-25   ff59d83  top      sign-off     -0.453    -0.612    -0.053   26        0        n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -129,3 +142,6 @@ Records:
   (run top-20), hold repaired on global-route parasitics, clock nets
   repaired and held out of the repairs, and drivers upsized after the
   antenna repair (runs top-21 to top-23)
+* top_24_route.rst: TopMetal1 tracks at the layer's pitch, the first top
+  routed with no router violation (run top-24) and its first ECO round,
+  and the clock tree with port registers at the mean arrival (run top-25)

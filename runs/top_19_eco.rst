@@ -202,7 +202,79 @@ the frozen check alone, run again on that list, passed::
 The stage now keeps a list of the cells each round adds and leaves them out
 of the next round's list.
 
-5 What is left
+5 Whole sign-off run of round 3's result
+========================================
+
+``signoff run`` on a copy of signoff/sampler.toml whose [files] section
+reads 6_3_eco and whose [frozen] table holds the 64 start cells of the cut
+list, whole, on 4 jobs. The ECO rounds' own configurations had also
+rewritten the lane macro's gds line to the top's GDS, because their sed
+pattern matched both lines; no check of those runs (timing, layout and
+frozen groups) reads the macro's GDS, and the configuration now rewrites
+only the [files] section (commit df6f5cf). The run's lines::
+
+  PASS  lock, design, size, structure, equiv, crossings, placement,
+        antenna, frozen, grid, parasitics, slack (39 of 39), corners,
+        power, bench, constrained, exceptions, coverage, sdc, ir, macros,
+        lvs, gatesim, rtl, mutants
+  FAIL  electrical   13 of 19 items passed, 706 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst
+          u_motion.u_vectors.g_macro[3].u_sram.u_macro/A_CLK 2.315 ns
+          (at most 0.5952)
+  FAIL  clocks       12 of 16 items passed, 1223 s
+        fail port_skew/func/slow_1p08V_125C/clk: 0.996 ns (at most 0.5),
+          g_link[0].u_link.result_pixel0[12]$_DFF_P_/CLK at 4.757, mean
+          5.753; 121 of 493 port registers over
+        fail slew/func/typ_1p20V_25C: 375.9 ps (at most 150),
+          u_collector.group_pixel[5][19]$_DFF_P_/CLK; 164 of 8262 pins over
+  FAIL  routing      5 of 6 items passed, 1668 s
+        fail rules/Metal_Spacing/TopMetal1: 1 ... net49812 and
+          u_motion.u_band.g_macro[1].u_sram.macro_data[51] at 2645.120
+          454.230 um
+  PASS  lvs          11 of 11 items passed, 2364 s
+
+  FAIL  drc          3 of 4 items passed, 17700 s
+        fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or
+          notch: 1.64 um.' at (2645.12, 454.23) in sampler
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for sampler: run once
+          with --record, and commit it
+  SIGNOFF FAIL sampler (not signed off): 27 passed; failed: routing,
+    drc, clocks, electrical, record; not applicable: rebuilt, faults
+
+LVS now passes, since the ECO removed both shorts. DRC finds exactly the
+router's spacing violation, as TM1.b: the two wires sit on neighbouring
+2.28 um TopMetal1 tracks, the cause that run top-24 removes. Power is
+195.3 mW on the simulated workload (146.0 mW in the macros, that is the
+four lanes at 36.42 mW each and the SRAMs, and 19.1 mW of clock), and static IR drop 0.10% on VDD and
+0.17% on VSS (1.21 and 2.04 mV). The record check fails because no whole
+top run has yet been written to runs/signoff.csv with ``--record``; this
+run read a copy of the configuration and was not recorded.
+
+The whole run on run top-19's routed database before the ECO, started at
+the last landing, had finished every check but DRC when that session
+ended: slack, electrical (117 slew and 23 capacitance pins), clocks,
+routing (3 TopMetal1 items, 2 shorts) and LVS (the same 2 shorts) failed,
+and the other 22 checks passed. Its DRC was cut off with the session.
+
+6 Flat timing of round 3's result
+=================================
+
+scripts/flat_timing.sh on the netlists and SPEF of the round 3 sign-off
+run (build/signoff/top19_eco3_timing) and the lane's sign-off run, with
+the four lane copies flat::
+
+  flat_timing: func/slow_1p08V_125C   setup   0.111 ns  hold   0.066 ns  unannotated 0
+  flat_timing: func/fast_1p32V_m40C   setup   3.457 ns  hold   0.005 ns  unannotated 0
+  flat_timing: shift/slow_1p08V_125C  setup  14.013 ns  hold   0.066 ns  unannotated 0
+  flat_timing: shift/fast_1p32V_m40C  setup  17.004 ns  hold   0.005 ns  unannotated 0
+  flat_timing: top clean in every mode and corner
+
+The flat setup slack equals sign-off's hierarchical figure. Flat hold at
+the fast corner has 5 ps of margin, the lane's own (sign-off's
+hierarchical figure is +0.030 ns).
+
+7 What is left
 ==============
 
 - The SRAM clock pin of u_motion.u_vectors.g_macro[3] (2.315 ns against
@@ -212,5 +284,5 @@ of the next round's list.
 - Port skew (0.996 ns against 0.5 ns) and clock pin slew (376 ps against
   150 ps), as on run top-19.
 - One TopMetal1 spacing violation by the band SRAMs.
-- DRC, LVS, power, IR drop and the function and logic checks have not run
-  on the ECO's result.
+- The record check: the next whole top run is to be made with
+  ``--record``.

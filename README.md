@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Routed top with its four lanes and two macro rows, before fill (run top-19)](runs/top_19_route.png)
+![Routed top with its four lanes and two macro rows, before fill (run top-24)](runs/top_24_route.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the review table is doc/design_review.rst and the
@@ -31,30 +31,37 @@ run top-18 (the first routed top, commit 7af9a21's back end), run top-19
 (rebuilt from its floorplan with the flow of commit 05c768a, on the top's
 own wire RC) and three rounds of the ECO stage on run top-19's routed
 database (runs/top_19_eco.rst; commit f04d70a's stage and the fixes of the
-commit that records them). The project is **not signed off**: the lane
-passes sign-off; on the top, every check has run once on run top-18, by
-groups; after the third ECO round, setup and hold are met in both modes at
-every corner, and the clock checks (port skew, clock pin slew), one SRAM
-clock pin's slew and one router spacing violation remain. DRC, LVS, power
-and IR drop have not run on the ECO's result, and no whole top sign-off run
-has finished.
+commit that records them), and runs top-24 and top-25 (runs/top_24_route.rst;
+the global route stage of commit df6f5cf with TopMetal1 tracks at the
+layer's 3.28 um pitch, and for run top-25 the clock tree of commit
+ff59d83). The project is **not signed off**: the lane passes sign-off.
+The first whole top sign-off run, on run top-19's third ECO round, passed
+27 checks (LVS, power, IR drop and every function and logic check among
+them) and failed routing and DRC on one TopMetal1 spacing
+violation, clocks, electrical on one SRAM clock pin, and record, since no
+top run has been recorded. Runs top-24 and top-25 are the first tops
+routed with no router violation, and run top-25 the first whose port skew
+passes; their setup, hold, slew and antenna misses await the ECO stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off (`signoff run signoff/sampler_lane.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, from a clean checkout through `make signoff` | lane-05 |
 | Lane ECO stage, sign-off of its database | SIGNOFF PASS | SIGNOFF PASS, fast-corner hold +0.052 ns (not adopted) | lane-eco |
-| Top sign-off (`signoff run signoff/sampler.toml`) | SIGNOFF PASS | run by groups, not yet as one run: slack, clocks and electrical fail; placement, macros, grid, routing, antenna, parasitics, corners, sdc, constrained, exceptions, size, equiv, crossings, LVS, DRC (17,028 s), power, IR drop, rtl and gatesim pass, structure passes with its unread inputs listed; levels fails on an older lane report, goals and record give no figure outside a whole run | top-18 |
+| Top sign-off (`signoff run signoff/sampler.toml`), whole | SIGNOFF PASS | SIGNOFF FAIL on run top-19's third ECO round, 27 checks passed; routing and DRC (TM1.b) fail on one TopMetal1 spacing violation, clocks on port skew 0.996 ns and clock pin slew 376 ps, electrical on one SRAM clock pin (2.315 ns), record for want of a recorded top run | top-19 ECO |
+| Top sign-off, run by groups | SIGNOFF PASS | slack, clocks and electrical fail; the other checks pass, DRC in 17,028 s | top-18 |
 | Top sign-off, timing, layout and logic checks | SIGNOFF PASS | slack, clocks, electrical, routing and LVS (the same 2 shorts) fail; the other 13 that ran pass; DRC, power and IR drop not run | top-19 |
 | Top ECO, three rounds, timing, layout and frozen checks | SIGNOFF PASS | slack passes (39 of 39); 1 slew pin (an SRAM clock pin on a clock net); 1 spacing violation and no short on TopMetal1; clocks as run top-19; frozen passes on a list cut to the routed database's cells; antenna, parasitics, corners pass; DRC, LVS, power, IR drop not run | top-19 ECO |
-| Top power, simulated workload | | 194.8 mW, of which 145.7 mW in the four lanes | top-18 |
-| Static IR drop, top share | 1.5% | 0.134% (1.6 mV), fed at the top's TopMetal2 pins | top-18 |
+| Top power, simulated workload | | 195.3 mW, of which 146.0 mW in the macros (four lanes at 36.42 mW and the SRAMs) | top-19 ECO |
+| Static IR drop, top share | 1.5% | 0.17% (2.04 mV, VSS), fed at the top's TopMetal2 pins | top-19 ECO |
 | Core clock, slow corner, OCV, lane | 9.62 ns | setup +0.411 ns, hold +0.0055 ns (fast) | lane-04 |
 | Placed slow-corner slack, lane | no worse than -0.48 ns | +0.564 ns | lane-02 |
 | Placed slow-corner slack, top | no worse than -0.48 ns | -0.425 ns on the top's own wire RC (+0.079 ns on the lane's, run top-17) | top-19 |
 | Top after the clock tree | | setup +0.224 ns, hold +0.076 ns (fast) | top-19 |
 | Global route, top | no overflow | 0; setup -1.531 ns (14 endpoints), hold -0.494 ns (fast) at the stage's end; with hold repaired on placement parasitics, setup +0.020 ns | top-19 |
 | Global route, top, with the clock tree and global route stages of commit dd2983c | no overflow | 0; setup +0.145 ns, hold +0.011 ns on global-route parasitics, no slew or capacitance violator (hold before its repair: -0.780 ns on 463 endpoints; -1.149 ns on 1,636 without the clock tree changes, run top-21) | top-23 |
-| Detailed route, top | no violation | 16 router violations on TopMetal1 by the band macros, 0 antenna violations (run top-18: 0 and 0) | top-19 |
+| Detailed route, top | no violation | 0 router violations in 13 iterations, 1 antenna net left (run top-19: 16 on TopMetal1 by the band macros) | top-24 |
+| Global route and detailed route, top, with the port register clock tree | no overflow, no violation | first route overflow 26, setup -0.318 ns and hold -0.031 ns at the stage's end; 0 router violations, 2 antenna nets | top-25 |
+| Top sign-off, timing and layout checks, before ECO | SIGNOFF PASS | routing passes; port skew passes; setup -0.453 ns (3 endpoints), hold -0.053 ns (fast, 303); 14 clock pins over 150 ps (typical, up to 173 ps); 25 slew pins, 1 capacitance pin, 1 antenna net | top-25 |
 | Core clock, slow corner, OCV, top | 9.62 ns | after three ECO rounds: setup +0.111 ns, hold +0.113 ns (slow) and +0.030 ns (fast); before them -0.864 ns (17 endpoints), -0.610 ns (slow, 23) and -0.449 ns (fast, 57); run top-18: -1.787 ns (414) | top-19 ECO |
 | Throughput on the rotating, zooming sequence | at least 0.7 pixels per cycle | 0.753 (sign-off bench figure); bank cycle model 0.775 over the sequence | bench workload, model |
 | Lane latency, no conflicts | at most 18 cycles | 18 at 6 multipliers, 16 at 8 | lane bench latency_90, latency_20 |
@@ -89,63 +96,59 @@ views, rebuilt from an empty build folder with the same figures, its
 sign-off, and an ECO stage whose result passes sign-off; the top flow
 to GDS, routed with no router or antenna violation (run top-18); the top's
 ECO stage, run through three rounds to a routed database that meets
-setup and hold at sign-off; the own checks (four-state
+setup and hold at sign-off, and a whole top sign-off run of that database
+with LVS, power, IR drop and every function and logic check passing; tops routed on TopMetal1 tracks at the layer's pitch with
+no router violation, and the top's port skew within its limit (run
+top-25); the own checks (four-state
 reset check, scan shift, floorplan and scan targets, RC correlation,
 stage margins, flat timing), each seen to fail on a bad input.
 
 Open, each listed in signoff/pending or below:
 
-- The top's sign-off. Run top-18's checks, run by groups, failed slack,
-  clocks and electrical; DRC, power, IR drop, rtl, gatesim and the rest
-  passed there. Run top-19 rebuilt the top on its own wire RC
-  (runs/top_19_route.rst): setup -0.864 ns on 17 endpoints, hold -0.610
-  ns, 117 slew pins and 2 router shorts on TopMetal1 by the band macros,
-  which LVS also finds. Three rounds of the ECO stage on its routed
-  database (runs/top_19_eco.rst) met setup and hold in both modes at every
-  corner and left one SRAM clock pin over its slew limit (2.315 ns against
-  0.595 ns, on a clock net that the ECO leaves alone), one spacing
-  violation on TopMetal1 and the clock misses below. The ECO's result has
-  had only the timing, layout and frozen checks; DRC, LVS, power, IR drop
-  and the function and logic checks have not run on it. A whole top
-  sign-off run on run top-19's routed database (before the ECO) was
-  running at this landing.
-- The two TopMetal1 nets by the band macros (a read data net of the band
-  SRAMs and a south clock net over them) keep one spacing violation after
-  three reroutes from new guides; a routing fix for the area over the band
-  macros is still to be found.
-- The next top build. The clock tree and global route stages now hold
-  the clock nets out of the resizer's repairs, repair long clock nets
-  after the tree (sg13g2_buf_8 only), repair hold on the global route's own
-  parasitics, and upsize and repair the drivers that the antenna repair
-  leaves weak (runs/top_20_global.rst). Run top-23, from run top-19's
-  placed database, ends its global route with setup +0.145 ns and hold
-  +0.011 ns on global-route parasitics and no electrical violator; its
-  detailed route was started at this landing, and no top has yet been
-  routed with these stages. Run top-20, the detailed route of run top-19's third global route,
-  was stopped after 15 iterations at 195 violations, since it did not
-  converge.
-- The ECO stage needs a round for each handful of hold endpoints that
-  rerouting moves (1 endpoint after round 1, 2 after round 2, none after
-  round 3), and `make top-eco` runs one round only; the later rounds ran
-  with ECO_IN and ECO_OUT set by hand. Setup on nets that need a new
-  buffer cannot be repaired on sign-off's parasitics (RSZ-0075); upsizing
-  and buffers placed by insert_buffer served instead.
-- Within each clock region the latency still spreads over about 1.2 to
-  1.6 ns, because the tree builder does not balance a clock gate's tree
-  against the ungated registers when it is given the gated nets, and the
-  regions are balanced on placement parasitics, which misjudge the trunk
-  nets by up to 0.8 ns (runs/top_20_global.rst). Sign-off measures port
-  registers up to 0.996 ns from the mean arrival (121 of 493, at most
-  0.5 ns) and clock pin slew up to 376 ps at the typical corner (164 pins,
-  at most 150 ps) on run top-19 after its ECO. The clock pin slew comes
-  from repair_design's wire buffers on clock nets, which the flow now
-  prevents; the port skew is not yet addressed.
+- The top's sign-off. The whole run on run top-19's third ECO round
+  (runs/top_19_eco.rst) failed routing and DRC on one TopMetal1 spacing
+  violation by the band macros, clocks (port skew 0.996 ns against 0.5,
+  clock pin slew 376 ps against 150 at typical), electrical on the SRAM
+  clock pin of u_motion.u_vectors.g_macro[3] (2.315 ns against 0.595), and
+  record, because no whole top run has been written to runs/signoff.csv
+  with `--record`. Every other check passed.
+- Runs top-24 and top-25 (runs/top_24_route.rst). The kit's track table
+  puts TopMetal1 tracks 2.28 um apart, less than the layer's 3.28 um
+  least pitch, which is the cause of every TopMetal1 violation since run
+  top-18; with the tracks at 3.28 um both routes end with no router
+  violation. Run top-25, with the clock tree that delays port registers
+  to the mean arrival, passes routing and port skew at sign-off and misses
+  setup by 0.453 ns (3 read data paths of u_band.g_macro[1]), hold by
+  0.053 ns (303 endpoints at the fast corner), 14 clock pins over 150 ps
+  at typical (up to 173 ps), 25 slew pins (mostly lane diodes), one
+  capacitance pin and one antenna net. Its first ECO round was started at
+  this landing. One ECO round on run top-24 (before the new clock tree)
+  took setup from -0.510 to -0.346 ns and fast hold from -0.152 to
+  -0.022 ns, and passed antenna and frozen.
+- The first global route of runs top-24 and top-25 has 8 and 26 overflow
+  (0 on run top-23), since TopMetal1 now has the capacity that the router
+  can use. The detailed router cleared it, but the stage's end sits at
+  setup -0.32 ns on global-route parasitics (run top-23: +0.145 ns).
+- The crossing demand over the band macro u_band.g_macro[1]: 215 nets
+  cross it, because its read data registers and the SAD logic sit above
+  the row while the pins face down.
+- The ECO stage repairs setup by sizing alone, because the resizer cannot
+  build a buffer tree on the routed database (RSZ-0074 stopped run
+  top-24's first round; RSZ-0075 before). It needs a round for each
+  handful of hold endpoints that rerouting moves, and `make top-eco` runs
+  one round only; the later rounds ran with ECO_IN and ECO_OUT set by hand.
+- Clock pin slew at the typical corner (14 pins, up to 173 ps, run
+  top-25). The clock tree builder still does not balance a clock gate's
+  tree against the ungated registers; run top-25's port registers are
+  delayed to the mean arrival instead.
 - `make signoff`, which rebuilds both levels from a clean checkout and runs
   every check, rebuilt and signed off the lane (run lane-05). Its top part
-  reached the detailed route and ended with that session, so it has not run
-  through; a top build and a whole top sign-off run take longer than a
-  session (the top's DRC alone took 17,028 s), so it needs a build folder
-  that lasts from one session to the next. It does not take the ECO stage.
+  reached the detailed route of commit e581b08's flow in a folder that
+  lasts between sessions, and was stopped there because that flow's route
+  converged slowly (run top-23); it has not run through. A top build and a
+  whole top sign-off run take longer than a session (the top's DRC alone
+  took 17,700 s on run top-19's ECO result), and it does not take the ECO
+  stage.
 - `rc_correlation`: the lane was built with the platform's wire RC, which
   is far from the extracted figures. The top's table is now written from
   the top's own extraction; on run top-19 it is within 2.0% on every layer,
@@ -155,9 +158,9 @@ Open, each listed in signoff/pending or below:
   200 worst differ by more than 0.3 ns (run top-19; all 200 on run top-18),
   and 3 setup and 38 hold endpoints that met the global route margin fail
   at sign-off (412 and 50 on run top-18).
-- `flat_timing`: the routed top with its four lane copies fails in every
-  mode and corner, with sign-off's figures (setup -1.787 ns, hold -0.336
-  ns, run top-18).
+- `flat_timing`: clean in every mode and corner on run top-19's third ECO
+  round (setup +0.111 ns, hold +0.005 ns at the fast corner, the lane's own
+  margin); not run on runs top-24 and top-25, which are not closed.
 - Sizes: the lane is 1.7 times and the top 2.5 to 3.9 times the cell
   estimates, so the die is larger than planned (specification, section 7).
 - Surviving mutants with no failing run: lane 8, 90 and 92 and top 3, 10
@@ -183,7 +186,7 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit dd2983c (about 25 minutes on 4 cores, beside other runs). Other targets:
+of commit 02f542e (about 22 minutes on 4 cores, beside other runs). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
