@@ -111,7 +111,8 @@ $(BUILD)/signoff/top_eco_0/report.json: $(TOP)/6_final.gds $(TOP)/eco_0/sampler.
 	  --out $(BUILD)/signoff/top_eco_0 || true
 	@test -f $@
 
-$(TOP)/6_final_changed.txt:
+$(TOP)/6_final_changed.txt: | $(TOP)/6_final.odb
+	@mkdir -p $(dir $@)
 	: > $@
 
 # round, input, the input's checks
