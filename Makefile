@@ -194,7 +194,7 @@ scan-shift-bad: $(LANE)/3_3_place.odb
 	scripts/scan_shift.sh lane netlist
 	mkdir -p $(BUILD)/checks/scan_bad
 	$(PYTHON) tests/cases/scan_bad/break_link.py $(BUILD)/checks/scan_lane/sampler_lane.v \
-	  $(BUILD)/checks/scan_bad/sampler_lane.v 3 300
+	  $(BUILD)/checks/scan_bad/sampler_lane.v 3 middle
 	! SCAN_LANE_NETLIST=$(BUILD)/checks/scan_bad/sampler_lane.v SCAN_FOLDER=$(BUILD)/checks/scan_bad \
 	  scripts/scan_shift.sh lane > $(BUILD)/checks/scan_bad.log 2>&1
 	grep -q "SCAN FAIL chain 3: .* cannot be traced" $(BUILD)/checks/scan_bad.log
@@ -272,9 +272,20 @@ endef
 
 # The lane's sign-off runs beside the top's build, which needs only the
 # lane's views: NUM_CORES threads for the one, TOP_THREADS for the other.
+# Every own check runs even when an earlier step failed, and the make fails
+# at the end with the list of what failed.
+OWN_CHECKS = check-floorplan check-floorplan-bad top-check-floorplan xcheck xcheck-bad \
+             scan-shift scan-shift-bad rc-compare rc-compare-bad stage-margins-lane stage-margins-top \
+             stage-margins-bad flat-timing flat-timing-bad views views-check views-check-bad
+
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-gds lane-views
-	status=0; $(MAKE) --no-print-directory -k -j2 signoff-lane signoff-top-build || status=$$?; \
-	$(MAKE) --no-print-directory signoff-top && exit $$status
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad top-check-floorplan xcheck xcheck-bad \
-	  scan-shift scan-shift-bad correlation correlation-bad views views-check views-check-bad $(SIGNOFF_VIEWS)
+	@failed=""; \
+	$(MAKE) --no-print-directory -k -j2 signoff-lane signoff-top-build || failed="$$failed signoff-lane/signoff-top-build"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed signoff-top"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off runs and own checks passed"

@@ -60,9 +60,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode holds scan and the reset bypass on
+# Shift mode holds the reset bypass on and leaves scan_en timed, because
+# the tester changes it between the last shift edge and the capture edge.
+# The enable tree and the slow-speed capture are checked in this mode only.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -148,9 +149,11 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 # Scan ports
 # ============================================================================
 
-# Both test controls are held by case analysis in every signed-off mode,
-# so the flow times them from the clock edge with the whole period to keep
-# the scan enable tree from competing with functional paths.
+# In shift mode the tester takes half of the 40 ns period for scan_en, as
+# on every other pin, and the enable tree gets the rest. test_mode is held
+# by case analysis in every signed-off mode. The flow times both from the
+# clock edge with the whole period, to keep the enable tree from competing
+# with functional paths.
 set control_budget(func)  4.8
 set control_budget(flow)  0.0
 set control_budget(shift) 20.0
@@ -158,9 +161,10 @@ set_input_delay {*}$core -max $control_budget($mode) [get_ports {scan_en test_mo
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
 # The flow's own mode leaves the test controls free for hold repair. Their
-# setup is not timed there, because they are constant in func and get the
-# 40 ns period in shift, and the 3 mm run to the north lanes would otherwise
-# be repaired against a 9.62 ns period that no signed-off mode uses.
+# setup is not timed there, because they are constant in func and sign-off
+# times scan_en against the 40 ns period in shift, and the 3 mm run to the
+# north lanes would otherwise be repaired against a 9.62 ns period that no
+# signed-off mode uses.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }

@@ -56,9 +56,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode holds scan and the reset bypass on
+# Shift mode holds the reset bypass on and leaves scan_en timed, because
+# the tester changes it between the last shift edge and the capture edge.
+# The enable tree and the slow-speed capture are checked in this mode only.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -99,9 +100,11 @@ set_output_delay {*}$outside -min 0.0 $link_outputs
 set_input_delay {*}$outside -max $budget($mode) $reset_inputs
 set_input_delay {*}$outside -min 0.0 $reset_inputs
 
-# Both test controls are held by case analysis in every signed-off mode,
-# so the flow times them from the clock edge with the whole period to keep
-# the scan enable tree from competing with functional paths.
+# In shift mode the tester takes half of the 40 ns period for scan_en, as
+# on every other pin, and the enable tree gets the rest. test_mode is held
+# by case analysis in every signed-off mode. The flow times both from the
+# clock edge with the whole period, to keep the enable tree from competing
+# with functional paths.
 set control_budget(func)  $budget(func)
 set control_budget(flow)  0.0
 set control_budget(shift) $budget(shift)

@@ -89,8 +89,9 @@ Every ready and valid leaves or enters a register, so no combinational path
 runs through the block. The core clock enters on the west edge just above
 the PLL keep-out.
 
-The scan ports are used only in shift mode (``scan_en`` and ``test_mode``
-both 1, both clocks at 25 MHz). In functional mode ``scan_en`` and
+The scan ports are used only in scan test (``test_mode`` 1, both clocks at
+25 MHz, ``scan_en`` 1 while shifting and 0 for the capture edge, changed
+within 20 ns of a ``clk`` edge). In functional mode ``scan_en`` and
 ``test_mode`` are 0. The chains are assigned as follows.
 
 ============  ==============================================

@@ -703,9 +703,20 @@ with no chain ending on a synchronizer's first stage. Each lane has eight
 chains on its own scan ports, wired straight to top ports, and the top has
 eleven ``clk`` chains and one ``hclk`` chain (the sampler interface, section
 2), because it holds 7,332 core-clock flip-flops and ten chains of 800 are
-the least that take them. Shift mode runs both clocks at 25 MHz with ``scan_en`` and ``test_mode``
-at 1. ``test_mode`` bypasses the reset synchronizers. The SRAMs are not in
-the chains.
+the least that take them. Shift mode runs both clocks at 25 MHz with
+``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers. The
+SRAMs are not in the chains.
+
+The tester changes ``scan_en`` between the last shift edge and the capture
+edge, so sign-off times it in shift mode as an input of ``clk``. It takes
+half of the 40 ns period, as every other pin does in that mode, and the
+enable tree to each scan flip-flop and clock gate, the lanes' ``scan_en``
+pins included, has the other half less the 0.29 ns setup uncertainty. Its
+hold is checked against an input delay of zero. Functional mode holds
+``scan_en`` and ``test_mode`` at 0, and shift mode holds ``test_mode`` at 1
+only, so the shift and the slow-speed capture paths are both timed in shift
+mode. The lane's timing views are written in the flow's own mode, where
+``scan_en`` is free, so they carry its setup and hold arcs for the top.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, enabled by register-bank
 enables, with ``scan_en`` on the test input. They gate register banks that

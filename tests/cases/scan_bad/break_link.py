@@ -7,8 +7,9 @@
 
 Usage: break_link.py NETLIST COPY CHAIN POSITION
 
-The chain is followed from scan_in[CHAIN] through buffers to its flop at
-POSITION (counted from 1), and that flop's SCD pin is tied low, so the
+The chain is followed from scan_in[CHAIN] through buffers and hold delay
+cells to its flop at POSITION (counted from 1, or "middle" for the middle
+flop of the chain as built), and that flop's SCD pin is tied low, so the
 chain can no longer be traced and scripts/scan_shift.sh must fail on it.
 """
 
@@ -21,7 +22,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", re.M)
 
 
 def main():
-    source, copy, chain, position = sys.argv[1], sys.argv[2], int(sys.argv[3]), int(sys.argv[4])
+    source, copy, chain, position = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
     text = open(source).read()
 
     # Sinks of every net, with assigns as aliases
@@ -37,10 +38,36 @@ def main():
     for target, net in ASSIGN.findall(text):
         aliases.setdefault(net, []).append(target)
 
-    # Walk the chain. Only a scan input can take a flop's SCD, so the next
-    # flop is the one SCD reached from this net through buffers and assigns.
+    flops = walk(chain, sinks, aliases)
+    if not flops:
+        print(f"chain {chain}: no flop found from scan_in[{chain}]", file=sys.stderr)
+        return 1
+    index = len(flops) // 2 + 1 if position == "middle" else int(position)
+    if not 1 <= index <= len(flops):
+        print(f"chain {chain} ends after {len(flops)} flops, before flop {index}", file=sys.stderr)
+        return 1
+
+    name, scan_net = flops[index - 1]
+    start, end = spans[name]
+    body = text[start:end].replace(f".SCD({scan_net}", ".SCD(1'b0", 1)
+    if body == text[start:end]:
+        print(f"chain {chain}: SCD of {name} not found on {scan_net}", file=sys.stderr)
+        return 1
+    open(copy, "w").write(text[:start] + body + text[end:])
+    print(f"chain {chain}: {len(flops)} flops, SCD of flop {index} ({name}) tied to 0")
+    return 0
+
+
+def walk(chain, sinks, aliases):
+    """Flops of one chain in shift order, each with the net on its SCD.
+
+    Only a scan input can take a flop's SCD, so the next flop is the one
+    SCD reached from this net through buffers, delay cells and assigns.
+    Every two-pin cell with pins A and X (buffers and the hold repair's
+    delay cells) passes the chain on.
+    """
     net = f"scan_in[{chain}]"
-    count = 0
+    flops = []
     while True:
         found = []
         frontier = [net]
@@ -54,22 +81,13 @@ def main():
             for cell, name, pin, pins in sinks.get(current, []):
                 if cell.startswith("sg13g2_sdf") and pin == "SCD":
                     found.append((name, current, pins))
-                elif cell.startswith("sg13g2_buf") and pin == "A":
+                elif pin == "A" and set(pins) == {"A", "X"}:
                     frontier.append(pins["X"])
         if len(found) != 1:
-            break
+            return flops
         name, scan_net, pins = found[0]
-        count += 1
-        if count == position:
-            start, end = spans[name]
-            body = text[start:end].replace(f".SCD({scan_net}", ".SCD(1'b0", 1)
-            open(copy, "w").write(text[:start] + body + text[end:])
-            print(f"chain {chain}: SCD of flop {position} ({name}) tied to 0")
-            return 0
+        flops.append((name, scan_net))
         net = pins["Q"]
-
-    print(f"chain {chain} ends after {count} flops, before flop {position}", file=sys.stderr)
-    return 1
 
 
 if __name__ == "__main__":
