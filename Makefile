@@ -235,6 +235,7 @@ lane-picture: $(LANE)/sampler_lane_place.png
 -include flow/correlation.mk
 -include flow/sampler/backend.mk
 -include flow/views.mk
+-include flow/pictures.mk
 
 # ============================================================================
 # Full rebuild and sign-off
@@ -276,7 +277,7 @@ endef
 # at the end with the list of what failed.
 OWN_CHECKS = check-floorplan check-floorplan-bad top-check-floorplan xcheck xcheck-bad \
              scan-shift scan-shift-bad rc-compare rc-compare-bad stage-margins-lane stage-margins-top \
-             stage-margins-bad flat-timing flat-timing-bad views views-check views-check-bad
+             stage-margins-bad flat-timing flat-timing-bad views views-check views-check-bad pictures
 
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-gds lane-views

@@ -2,7 +2,7 @@
 # views.mk    Hand-off views of the lane and the top
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-antenna-bad
 
 # Signed-off databases and the lane's own views
 VIEWS_LANE_ODB ?= $(LANE)/6_final.odb
@@ -159,18 +159,41 @@ views-check: views
 	  { grep "FAIL\|Error" $(VIEWS_WORK)/check.log; exit 1; }
 	@grep -c "views-check: ok" $(VIEWS_WORK)/check.log | sed 's/$$/ view checks passed/'
 
-# A copy with one Liberty pin removed and one empty SDC must fail on both
+# A copy with one Liberty pin removed, one empty SDC and the lane's clk pin
+# without its antenna area must fail on all three
 VIEWS_BAD = $(BUILD_VIEWS)_bad
 
-views-check-bad: views
+views-check-bad: views views-antenna-bad
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	ln -s $(VIEWS_LANE_FILES) $(VIEWS_TOP_FILES) $(VIEWS_BAD)
-	rm $(VIEWS_BAD)/sampler_fast.lib $(VIEWS_BAD)/sampler_lane_shift.sdc
+	rm $(VIEWS_BAD)/sampler_fast.lib $(VIEWS_BAD)/sampler_lane_shift.sdc $(VIEWS_BAD)/sampler_lane.lef
 	awk '/pin\("pix_valid"\)/ {skip = 1} skip {depth += gsub(/{/, "{") - gsub(/}/, "}"); skip = depth > 0; next} 1' \
 	  $(BUILD_VIEWS)/sampler_fast.lib > $(VIEWS_BAD)/sampler_fast.lib
 	touch $(VIEWS_BAD)/sampler_lane_shift.sdc
+	awk '/^  PIN clk$$/ {pin = 1} /^  END clk$$/ {pin = 0} !(pin && /ANTENNA/)' \
+	  $(BUILD_VIEWS)/sampler_lane.lef > $(VIEWS_BAD)/sampler_lane.lef
 	! $(VIEWS_CHECK) --views $(VIEWS_BAD) > $(VIEWS_WORK)/check_bad.log 2>&1
 	grep -q "FAIL .*sampler_fast.lib lacks pin pix_valid of the netlist" $(VIEWS_WORK)/check_bad.log
 	grep -q "FAIL .*sampler_lane_shift.sdc is empty" $(VIEWS_WORK)/check_bad.log
-	@echo "views-check-bad: missing Liberty pin and empty SDC found"
+	grep -q "FAIL .*sampler_lane.lef input clk carries no ANTENNAGATEAREA" $(VIEWS_WORK)/check_bad.log
+	@echo "views-check-bad: missing Liberty pin, empty SDC and missing antenna area found"
+
+# The antenna step of the lane abstract must stop on a lane database whose
+# clk port has lost its loads
+VIEWS_ANTENNA_BAD = $(VIEWS_WORK)/antenna_bad
+
+views-antenna-bad:
+	$(call views_need,$(VIEWS_LANE_ODB) $(VIEWS_LANE_LEF))
+	rm -rf $(VIEWS_ANTENNA_BAD)
+	mkdir -p $(VIEWS_ANTENNA_BAD)
+	cp $(VIEWS_LANE_LEF) $(VIEWS_ANTENNA_BAD)/sampler_lane.lef
+	printf '%s\n' 'read_db $(VIEWS_LANE_ODB)' \
+	  'foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] { $$iterm disconnect }' \
+	  'write_db $(VIEWS_ANTENNA_BAD)/sampler_lane.odb' > $(VIEWS_ANTENNA_BAD)/disconnect.tcl
+	openroad -no_init -exit -threads 1 $(VIEWS_ANTENNA_BAD)/disconnect.tcl > $(VIEWS_ANTENNA_BAD)/disconnect.log 2>&1
+	! openroad -python -no_init -exit -threads 1 flow/sampler_lane/antenna.py --odb $(VIEWS_ANTENNA_BAD)/sampler_lane.odb \
+	  --lef $(VIEWS_ANTENNA_BAD)/sampler_lane.lef --config signoff/sampler_lane.toml > $(VIEWS_ANTENNA_BAD)/antenna.log 2>&1
+	grep -q "antenna: FAIL input pin clk reaches no gate" $(VIEWS_ANTENNA_BAD)/antenna.log
+	cmp -s $(VIEWS_LANE_LEF) $(VIEWS_ANTENNA_BAD)/sampler_lane.lef
+	@echo "views-antenna-bad: the antenna step stops on a pin without gates"

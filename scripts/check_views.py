@@ -23,6 +23,7 @@ MODE_CASE = {"func": "0", "shift": "1"}
 CASE_PORTS = ("scan_en", "test_mode")
 
 SUPPLY_USES = ("POWER", "GROUND")
+UNREAD_NOTE = "# no cell on this pin's net"
 CAP_UNITS = {"PF": 1.0, "FF": 1e-3, "NF": 1e3}
 CAP_TOLERANCE = 0.005
 SIZE_TOLERANCE_UM = 0.001
@@ -71,8 +72,11 @@ def read_database(path):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     ports = {}
+    unread = set()
     for bterm in block.getBTerms():
         ports[bterm.getName()] = (bterm.getIoType(), bterm.getSigType())
+        if bterm.getNet() is not None and not bterm.getNet().getITerms():
+            unread.add(bterm.getName())
     blocks = Counter()
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
@@ -81,6 +85,7 @@ def read_database(path):
         "name": block.getName(),
         "size": ((die.xMax() - die.xMin()) / dbu, (die.yMax() - die.yMin()) / dbu),
         "ports": ports,
+        "unread": unread,
         "blocks": blocks,
     }
 
@@ -100,11 +105,17 @@ def read_lef(path):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             pin = words[1]
-            pins[pin] = {"direction": None, "use": "SIGNAL"}
+            pins[pin] = {"direction": None, "use": "SIGNAL", "gate": 0.0, "diffusion": 0.0, "unread": False}
         elif pin and words[0] == "DIRECTION":
             pins[pin]["direction"] = words[1]
         elif pin and words[0] == "USE":
             pins[pin]["use"] = words[1]
+        elif pin and words[0] == "ANTENNAGATEAREA":
+            pins[pin]["gate"] += float(words[1])
+        elif pin and words[0] == "ANTENNADIFFAREA":
+            pins[pin]["diffusion"] += float(words[1])
+        elif pin and line.strip().startswith(UNREAD_NOTE):
+            pins[pin]["unread"] = True
         elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
     return {"macro": macro, "size": size, "pins": pins}
@@ -317,6 +328,33 @@ def check_lef(report, path, design, database):
     return lef
 
 
+def check_antenna_areas(report, path, lef, database):
+    """Each signal pin of the lane abstract states the areas that the top's antenna check reads."""
+    faults = []
+    counts = Counter()
+    for name, (direction, use) in sorted(database["ports"].items()):
+        if use in SUPPLY_USES or name not in lef["pins"]:
+            continue
+        pin = lef["pins"][name]
+        if name in database["unread"] and direction == "INPUT":
+            if not pin["unread"] or pin["gate"] > 0.0:
+                faults.append(f"pin {name} has no cell in the database, and the abstract does not say so")
+            counts["unread"] += 1
+        elif direction == "INPUT" and pin["gate"] <= 0.0:
+            faults.append(f"input {name} carries no ANTENNAGATEAREA")
+        elif direction == "OUTPUT" and pin["diffusion"] <= 0.0:
+            faults.append(f"output {name} carries no ANTENNADIFFAREA")
+        else:
+            counts[direction] += 1
+    for fault in faults[:10]:
+        report.fail(f"{path.name} {fault}")
+    if len(faults) > 10:
+        report.fail(f"{path.name}: {len(faults)} pins without antenna areas in all")
+    if not faults:
+        report.ok(f"{path.name}: antenna areas on {counts['INPUT']} inputs and {counts['OUTPUT']} outputs, "
+                  f"{counts['unread']} unread inputs marked")
+
+
 def check_netlist(report, path, design, database, lane_lef):
     modules = read_verilog(path)
     if design not in modules:
@@ -449,6 +487,8 @@ def check_level(report, folder, design, database, lane_lef, conditions, scales):
     if "gds" in usable:
         check_gds(report, usable["gds"], design, database)
     lef = check_lef(report, usable["lef"], design, database) if "lef" in usable else None
+    if lef is not None and design == LANE:
+        check_antenna_areas(report, usable["lef"], lef, database)
     module = check_netlist(report, usable["v"], design, database, lane_lef) if "v" in usable else None
     if module is None:
         report.fail(f"{design}: the Liberty, SPEF and SDC are not checked without a netlist")

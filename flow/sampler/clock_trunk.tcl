@@ -532,7 +532,8 @@ proc advance_late_gates {limit rounds} {
 # before the mean at global route. Each leaf's port registers are moved
 # behind a chain of leaf buffers that makes up the difference. The resets
 # and test controls are left out, because sign-off holds them by a max
-# delay or by case analysis.
+# delay or by case analysis, and gives scan_en half of the 40 ns shift
+# period.
 proc port_registers {members} {
   set skipped {clk hclk rst_n hresetn scan_en test_mode}
   set inputs {}

@@ -50,11 +50,28 @@ file mkdir $reports
 # Diodes at the lane edge
 # ============================================================================
 
-# The lane's abstract carries no antenna areas, so check_antennas cannot see
-# the gates behind a lane input or the top gates that a lane output drives.
-# Each such net gets a diode beside the lane pin or beside the gate.
+# The lane abstract states the gate area behind each lane input and the
+# diffusion of the driver behind each output (flow/sampler_lane/antenna.py).
+# Without them no antenna check sees a lane's gates, so the stage stops.
 set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
+set gated  0
+foreach mterm [[[ord::get_db] findMaster $lane_master] getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && [$mterm hasDefaultAntennaModel]} {
+    incr gated
+  }
+}
+if {$gated == 0} {
+  error "global_route: the $lane_master abstract states no ANTENNAGATEAREA, so nets into the lanes cannot be checked"
+}
+puts "global_route: $gated $lane_master inputs with a gate area"
+
+# check_antennas cannot add the lane's own wiring on an input net to the
+# top's. On the routed lane that wiring alone gives a cumulative ratio of up
+# to 125 of the 200 allowed (clk), and over 50 on 150 of the 233 inputs that
+# reach a gate. Each net into a lane input therefore gets a diode beside the
+# lane pin, whose diffusion covers the wiring of both levels. The diodes
+# beside the top gates that a lane output drives spare the repair below about
+# a hundred nets whose gate side runs long before it meets the lane's driver.
 set diode  [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
 

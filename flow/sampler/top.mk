@@ -99,7 +99,7 @@ top-synth: $(TOP)/1_synth.odb
 # ============================================================================
 
 TOP_COMMON = flow/common/load.tcl flow/common/scan.tcl flow/kit/cells.tcl flow/kit/layer_rc.tcl flow/kit/corner_rc.tcl flow/sampler/read_data.tcl \
-             flow/sampler/settings.tcl flow/sampler/pins.tcl $(TOP_SDC) \
+             flow/sampler/settings.tcl flow/sampler/pins.tcl flow/sampler/scan_enable.tcl $(TOP_SDC) \
              $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 
 # stage, previous stage, script

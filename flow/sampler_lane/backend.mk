@@ -56,13 +56,21 @@ lane-gds: $(LANE)/6_final.gds
 #
 # One session for each corner, because with several corners loaded every
 # view takes the slow corner's clock to output.
+#
+# OpenROAD writes the abstract without antenna areas, so the top's antenna
+# checks would not see the gates behind the lane's inputs. antenna.py adds
+# them from the routed lane, and stops when a pin or a cell lacks its data.
 
 LANE_VIEWS = $(LANE)/views
 
-$(LANE_VIEWS)/sampler_lane.lef: $(LANE)/6_final.odb flow/sampler_lane/views.tcl
+$(LANE_VIEWS)/sampler_lane.lef: $(LANE)/6_final.odb flow/sampler_lane/views.tcl flow/sampler_lane/antenna.py \
+                                signoff/sampler_lane.toml
 	@mkdir -p $(LANE_VIEWS)
 	FLOW_DIR=$(LANE) VIEW_CORNER=abstract $(OPENROAD) flow/sampler_lane/views.tcl > $(LANE)/logs/views_abstract.log 2>&1 || \
 	  { tail -20 $(LANE)/logs/views_abstract.log; exit 1; }
+	openroad -python -no_init -exit -threads 1 flow/sampler_lane/antenna.py --odb $(LANE)/6_final.odb --lef $@ \
+	  --config signoff/sampler_lane.toml > $(LANE)/logs/views_antenna.log 2>&1 || { tail -20 $(LANE)/logs/views_antenna.log; exit 1; }
+	@grep "antenna:" $(LANE)/logs/views_antenna.log
 
 $(LANE_VIEWS)/sampler_lane_%.lib: $(LANE)/6_final.odb flow/sampler_lane/views.tcl constraints/sampler_lane.sdc \
                                   flow/kit/corner_rc.tcl
