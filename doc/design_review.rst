@@ -350,3 +350,82 @@ and the test that now covers it.
        lines in at most one field and needs at most six gather cycles.
      - Top bench straddle and lane bench latency_90, each with a tile at
        90 degrees and zoom 0.8 (latency at most 18 cycles).
+
+5 Review of release 1.0
+=======================
+
+Release 1.0 (runs lane-08 and top-31) was read again against the
+requirements' exit criteria, and its rebuild from a clean checkout was
+repeated (runs lane-09 and top-32, the flow of release 1.0 at commit
+b6af689). The table below gives each finding with its failing case, its
+severity, the fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RR-1
+     - ``make signoff`` in an empty build folder stopped in the top's ECO
+       stage, because the rule for the empty list of ECO-changed cells
+       wrote its file before the folder existed, and its own checks
+       stopped at the first failing one.
+     - moderate
+     - The rule makes its folder. ``make signoff`` runs every own check
+       and fails at the end with the list of those that failed.
+     - The clean rebuild of release 1.1 (runs lane-10 and top-33).
+   * - RR-2
+     - The top's wire RC table came from run top-18, before the TopMetal1
+       tracks moved to 3.28 um, and read TopMetal1 capacitance 5.8% below
+       OpenRCX on run top-31.
+     - moderate
+     - Table written again from run top-32's extraction (TopMetal1
+       0.1557 fF/um) and the top rebuilt on it.
+     - ``make rc-compare rc-compare-bad`` on run top-33.
+   * - RR-3
+     - On the lane's 200 worst setup endpoints the global-route slack
+       lies up to 0.79 ns below sign-off's (91 outside 0.3 ns). The global
+       route is as long as the routed wire, but the estimate adds a Metal2
+       wire from each of 126,645 pins to the centre of its 7.2 um gcell,
+       22% more net capacitance than extracted.
+     - minor
+     - None in the flow. No global-route setting reaches the estimate's
+       pin wires, and lowering the table would hide the error. The window
+       stays open with this cause.
+     - Runs lane-gr-1 to lane-gr-3 (runs/lane_gr_window.rst),
+       ``make stage-margins-lane``.
+   * - RR-4
+     - ``scan_en`` was held by case analysis in every signed-off mode, so
+       its tree was timed nowhere. Timed in shift mode on run top-32, it
+       reached the north lanes 94 ns after the edge (setup -54.85 ns at
+       ``u_lane1/scan_en``), because placement's fanout repair had strung
+       it into a chain of about 130 buffers. A tester at 25 MHz would
+       capture with the enable still high in most of the die.
+     - serious
+     - ``scan_en`` timed in shift mode with 20 ns for the tester at both
+       levels, and a balanced buffer tree built for it at the top's
+       placement (flow/sampler/scan_enable.tcl).
+     - Slack check of shift mode in the sign-off of runs lane-10 and
+       top-33.
+   * - RR-5
+     - The scan shift check's bad input followed the chain through
+       buffers only, so it lost lane chain 3 at the first hold delay cell
+       after 49 of 675 flops and was never built.
+     - minor
+     - The generator follows buffers and delay cells, and cuts the middle
+       flop of the chain as built.
+     - ``make scan-shift-bad`` in every clean run.
+   * - RR-6
+     - The lane's abstract carried no antenna areas, so neither the top's
+       flow nor sign-off checked the top's nets into the lanes' inputs.
+     - moderate
+     - flow/sampler_lane/antenna.py adds the gate area behind each input
+       and the driver's diffusion behind each output. The diode beside
+       each lane input stays, because the top's check cannot add the
+       lane's own wiring on that net.
+     - Antenna check of the top's sign-off on run top-33,
+       ``make views-check views-check-bad``.

@@ -679,17 +679,25 @@ endpoint that meets its stage's margin must not fail at sign-off, and on
 each level's 200 worst endpoints the global-route slack must lie within
 0.3 ns of sign-off's (scripts/stage_margins.py).
 
-Before routing, the top's stages take per-layer wire R and C from
-flow/kit/layer_rc.tcl, which scripts/rc_table.py derives from the OpenRCX
-extraction of the routed top, since only the top's stages read it: the
-lane's wires carry a quarter to a third less capacitance a micron on
-Metal4 and Metal5 than the top's long buses (run top-18). The stages set
-that nominal table again for each corner with its capacitance scaled as
-sign-off scales it, 1.12 times at the slow corner and 0.88 times at the
-fast one (flow/kit/corner_rc.tcl). The lane's stages were run with the
-platform's values, which put Metal2 at five times its extracted
-resistance. The pre-route values must lie within 5% of the extracted ones
-(scripts/rc_compare.py).
+Before routing, each level's stages take per-layer wire R and C from a
+table that scripts/rc_table.py derives from the OpenRCX extraction of that
+level's own routed database: flow/kit/layer_rc_lane.tcl for the lane and
+flow/kit/layer_rc.tcl for the top, because the lane's wires carry a
+quarter to a third less capacitance a micron on Metal4 and Metal5 than the
+top's long buses. The top's table comes from run top-32, the first routed
+top with TopMetal1 tracks at 3.28 um. The stages set the nominal table
+again for each corner with its capacitance scaled as sign-off scales it,
+1.12 times at the slow corner and 0.88 times at the fast one
+(flow/kit/corner_rc.tcl). The pre-route values must lie within 5% of the
+extracted ones (scripts/rc_compare.py).
+
+The global-route estimate of the lane reads its worst endpoints up to
+0.79 ns worse than sign-off, although the global route is as long as the
+routed wire and every unit R and C lies within 2% of extraction. The
+estimate adds a Metal2 wire from every pin to the centre of its 7.2 um
+gcell, 22% more net capacitance than extracted, which weighs most on paths
+of many short nets (runs lane-gr-1 to lane-gr-3). No flow setting reaches
+it, so the 0.3 ns window is not met at the lane.
 
 Hold at the top's global route is repaired on placement parasitics,
 inside an incremental route, because on global-route parasitics each
