@@ -55,6 +55,7 @@ lane-05  8122c31  lane     signed off   +0.411    0         +0.0055  0         0
 lane-06  81b66af  lane     signed off   +0.411    0         +0.0055  0         0        671,018
 lane-07  b687657  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-08  788ecdf  lane     signed off   +0.392    0         +0.053   0         0        670,606
+lane-09  b6af689  lane     routed s-o   +0.392    0         +0.053   0         n/a      670,606
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -123,6 +124,9 @@ top-31   788ecdf  top      ECO 0 s-o    -0.207    -0.210    +0.021   n/a       0
 top-31   788ecdf  top      ECO 1 s-o    +0.002    0         -0.011   n/a       0        n/a
 top-31   788ecdf  top      ECO 2 s-o    +0.068    0         +0.016   n/a       0        n/a
 top-31   788ecdf  top      signed off   +0.068    0         +0.016   n/a       0        1,108,992
+top-32   b6af689  top      global       -0.177    -0.359    +0.052   n/a       n/a      n/a
+top-32   b6af689  top      6_final s-o  -0.207    -0.210    +0.021   n/a       n/a      n/a
+top-32   7d8c4fe  top      shift s-o    -54.850   n/a       +0.021   n/a       n/a      n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -141,6 +145,12 @@ Records:
 * top_31_clean.rst: runs lane-08 and top-31, both levels from a clean
   checkout through ``make signoff``, both signed off (run lane-07 had the
   same lane figures from an earlier clean checkout)
+* top_32_rebuild.rst: runs lane-09 and top-32, the flow of release 1.0
+  rebuilt to the top's 6_final, with the same figures; the scan enable
+  timed in shift mode (a chain of about 130 buffers, -54.85 ns), the top's
+  RC table written again and the lane antenna data tried at the top
+* lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
+  window on run lane-09's databases and its cause
 * top_01_place.rst: the first top placement, seven core chains too few
 * top_02_place.rst: the collector's slot read across the die, fixed by a
   two-stage read
