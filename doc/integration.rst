@@ -137,6 +137,16 @@ SDC by mode                     sampler_lane_{func,shift}.sdc,
                                 them
 ==============================  ===========================================
 
+The lane's LEF states antenna areas for each signal pin, which
+flow/sampler_lane/antenna.py adds to the abstract from the routed lane:
+``ANTENNAGATEAREA`` behind each input (the gate areas of the lane cells on
+the pin's net, from the kit's LEF) and ``ANTENNADIFFAREA`` behind each
+output (the driver's diffusion), both on Metal4. The three inputs that the
+lane leaves unread carry a comment instead. A top that places the lane
+must still put an antenna diode beside each lane input, because its check
+cannot add the lane's own wiring on that net, which alone reaches a
+cumulative ratio of up to 125 (``clk``).
+
 The corners are the kit's slow corner (1.08 V, 125 C), typical corner
 (1.20 V, 25 C) and fast corner (1.32 V, -40 C). Each Liberty view is
 written in a session of its own, because with several corners loaded the

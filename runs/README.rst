@@ -151,6 +151,10 @@ Records:
   RC table written again and the lane antenna data tried at the top
 * lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
   window on run lane-09's databases and its cause
+* top_gr_window.rst: runs top-gr-1 to top-gr-5, the top's global-route
+  window on run top-32's databases and two ECO rounds on a copy: the ECO's
+  clock slew and upsizing steps, the clock trunk's estimated latency, the
+  estimate's pin wires against long nets, and global-route detours
 * top_01_place.rst: the first top placement, seven core chains too few
 * top_02_place.rst: the collector's slot read across the die, fixed by a
   two-stage read
