@@ -93,14 +93,16 @@ puts "eco: $removed filler cells removed"
 
 global_route -start_incremental
 
-# Steps: detour buffer removal, clock driver upsizing for clock pin slew,
-# driver upsizing for slew and capacitance, then setup (resizing only, since with sign-off's
-# parasitics the resizer cannot buffer a routed net) and hold. The clock
-# fanout split, the read data buffers and repair_design's wire buffers
-# (fanout, read_data, design) stay available by name in ECO_STEPS; on run
-# top-18 the wire buffers were legalized up to 846 um from their place. Each
-# run names its steps in the log.
-set steps {detour clock_slew upsize setup hold}
+# Steps: clock fanout split, detour buffer removal, clock driver upsizing
+# for clock pin slew, driver upsizing for slew and capacitance, then setup
+# (resizing only, since with sign-off's parasitics the resizer cannot buffer
+# a routed net) and hold. The clock tree stage's late branches can leave a
+# clock buffer with over eight loads after its own split (13 on run top-33),
+# so every round splits again. The read data buffers and repair_design's
+# wire buffers (read_data, design) stay available by name in ECO_STEPS; on
+# run top-18 the wire buffers were legalized up to 846 um from their place.
+# Each run names its steps in the log.
+set steps {fanout detour clock_slew upsize setup hold}
 if {[info exists ::env(ECO_STEPS)]} {
   set steps $::env(ECO_STEPS)
 }
