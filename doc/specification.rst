@@ -563,6 +563,47 @@ Metal5 stripes over their Metal4 supply pins. The static IR drop of 3% per
 rail is shared out as 1.5% in the lane and 1.5% in the top, since their
 drops add.
 
+7.5 Implemented die
+-------------------
+
+The routed top of run top-33 (ECO round 2, commit 6ffa34b) is shown below,
+with the top's cells coloured by unit, the lanes and macros outlined, and
+neither the power grid nor the signal wires drawn (``make pictures``).
+
+.. image:: ../runs/top_33_routed.png
+   :width: 100%
+
+The table below gives each region of that die with its area, macro area,
+row area, placed standard cells (fill and decap cells left out) and
+utilization as cell area over row area. The lane rows come from the
+lane's own routed database (run lane-10), which each instance repeats.
+
+===============================  ==========  ============  ==========  =======  ===============  ===========
+Region                           Area (um2)  Macros (um2)  Rows (um2)    Cells  Cell area (um2)  Utilization
+===============================  ==========  ============  ==========  =======  ===============  ===========
+Lane u_lane0                      1,866,604       527,892   1,295,438   39,806          670,606        51.8%
+Lane u_lane1                      1,866,604       527,892   1,295,438   39,806          670,606        51.8%
+Lane u_lane2                      1,866,604       527,892   1,295,438   39,806          670,606        51.8%
+Lane u_lane3                      1,866,604       527,892   1,295,438   39,806          670,606        51.8%
+Lane channels and east edge         207,593             0      61,563        0                0         0.0%
+North strip                       1,408,265             0   1,308,263   13,461          239,071        18.3%
+West column                       2,689,394             0   2,627,072    1,712           37,623         1.4%
+Corridor                          2,718,464             0   2,708,423   29,757          502,529        18.6%
+South strip, port band            1,209,745             0   1,162,046   14,350          208,620        18.0%
+South strip, reference band row     848,631       750,512      77,791      290            4,785         6.2%
+South strip, motion band            576,399             0     527,031    7,380          129,071        24.5%
+South strip, vector store row       932,456       600,410     231,720       85            1,096         0.5%
+PLL keep-out                      1,152,598             0           0        0                0            -
+-------------------------------  ----------  ------------  ----------  -------  ---------------  -----------
+Top without the lanes            11,743,544     1,350,922   8,703,909   67,035        1,122,794        12.9%
+Die                              19,209,960     3,462,491  13,885,661  226,259        3,805,218        27.4%
+===============================  ==========  ============  ==========  =======  ===============  ===========
+
+The top's own cells fill only 12.9% of its rows, because the die is sized
+by the lanes and the strips round them (section 7.2), not by the top's
+logic. The west column above the keep-out holds the clock entry and little
+else, and the corridor and north strip take most of the top's logic.
+
 8 Clocks and timing budgets
 ===========================
 

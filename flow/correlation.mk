@@ -68,8 +68,9 @@ rc-compare: $(RC_EXTRACTS)
 	  $(PYTHON) scripts/rc_compare.py --level $$level --extracted $(CORRELATION)/$$level || status=1; \
 	done; exit $$status
 
-# The committed table must pass against the extraction it was written from,
-# and a copy with Metal3 capacitance 7% high must not
+# The committed table must pass against the routed top's extraction, and a
+# copy with Metal3 capacitance 7% high must not. The miss is read against
+# the rebuild's own extraction, so it lies near 7% rather than exactly on it.
 rc-compare-bad:
 	$(call need,$(CORRELATION)/sampler/extracted.csv)
 	$(PYTHON) scripts/rc_compare.py --level sampler --extracted $(CORRELATION)/sampler \
@@ -78,7 +79,7 @@ rc-compare-bad:
 	  $$(i + 1) = sprintf("%.5E", 1.07 * $$(i + 1))} {print}' flow/kit/layer_rc.tcl > $(CORRELATION)/layer_rc_bad.tcl
 	! $(PYTHON) scripts/rc_compare.py --level sampler --extracted $(CORRELATION)/sampler \
 	  --table $(CORRELATION)/layer_rc_bad.tcl > $(CORRELATION)/rc_compare_bad.log
-	grep -q "FAIL sampler Metal3 C 7.0% above" $(CORRELATION)/rc_compare_bad.log
+	grep -q "FAIL sampler Metal3 C [5-9]\.[0-9]% above" $(CORRELATION)/rc_compare_bad.log
 	@echo "rc-compare-bad: Metal3 capacitance 7% high found"
 
 # ============================================================================

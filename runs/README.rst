@@ -44,6 +44,10 @@ holds the figures of the last recorded whole sign-off run of each level;
 the top's comes from the recorded whole run on run top-19's third ECO
 round (runs/top_19_eco.rst, section 8).
 
+Run top-32's shift row is sign-off's shift mode with ``scan_en`` timed
+(the constraints of commit 7d8c4fe) on its 6_final, and run top-33's ECO
+rows give hold at the slow corner, where it is worst.
+
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 Run      Commit   Level    Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC      Area (um2)
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
@@ -56,6 +60,7 @@ lane-06  81b66af  lane     signed off   +0.411    0         +0.0055  0         0
 lane-07  b687657  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-08  788ecdf  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-09  b6af689  lane     routed s-o   +0.392    0         +0.053   0         n/a      670,606
+lane-10  c4d769e  lane     signed off   +0.392    0         +0.053   0         0        670,606
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -127,6 +132,10 @@ top-31   788ecdf  top      signed off   +0.068    0         +0.016   n/a       0
 top-32   b6af689  top      global       -0.177    -0.359    +0.052   n/a       n/a      n/a
 top-32   b6af689  top      6_final s-o  -0.207    -0.210    +0.021   n/a       n/a      n/a
 top-32   7d8c4fe  top      shift s-o    -54.850   n/a       +0.021   n/a       n/a      n/a
+top-33   c4d769e  top      global       -0.294    -0.653    -0.293   n/a       n/a      n/a
+top-33   c4d769e  top      ECO 0 s-o    -0.275    n/a       -0.219   n/a       0        n/a
+top-33   6ffa34b  top      ECO 1 s-o    +0.038    0         -0.087   n/a       0        n/a
+top-33   6ffa34b  top      ECO 2 s-o    +0.038    0         -0.087   n/a       0        n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -149,6 +158,10 @@ Records:
   rebuilt to the top's 6_final, with the same figures; the scan enable
   timed in shift mode (a chain of about 130 buffers, -54.85 ns), the top's
   RC table written again and the lane antenna data tried at the top
+* top_33_clean.rst: runs lane-10 and top-33, the rebuild for release 1.1
+  (scan enable timed with its tree, the top's new RC table, the lane's
+  antenna areas); the lane signed off, the top short by two hold
+  endpoints and five slew pins after two ECO rounds
 * lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
   window on run lane-09's databases and its cause
 * top_gr_window.rst: runs top-gr-1 to top-gr-5, the top's global-route

@@ -9,7 +9,9 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Routed top: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-25)](runs/top_25_eco.png)
+![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-33, ECO round 2)](runs/top_33_routed.png)
+
+![Routed lane by unit, two 1024x64 banks along its south edge (run lane-10)](runs/lane_10_routed.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the integration notes (views, pins, clocks, supplies,
@@ -18,54 +20,73 @@ doc/verification.rst and the review table in doc/design_review.rst.
 
 ## Status
 
-**Both levels are signed off** (SIGNOFF PASS) from one clean checkout
-through `make signoff`: runs lane-08 and top-31 (runs/top_31_clean.rst),
-the flow of commit 788ecdf, sign-off runs at 788ecdf and c34bb96 (which
-changed only the order of the signoff recipe). Every figure below comes
-from those runs unless its row names another; the function figures come
-from the same sign-off runs. Release 1.0: `signoff run --release` passed
-at both levels on the same databases with the benches of commit 692b55d
-(SIGNOFF PASS, lane 30 checks, top 31 checks, the locked limits compared);
-tag `v1.0`. CI (.ci/run, empty HOME, fresh clone) passed on commit
-2f48505.
+**Signed off: release 1.0** (tag `v1.0`, runs lane-08 and top-31, flow of
+commit 788ecdf). Both levels passed `signoff run --release` (SIGNOFF PASS,
+lane 30 checks, top 31 checks, the locked limits compared); runs/top_31_clean.rst.
+At `v1.0` a clean `make signoff` stopped in the top's ECO stage (a rule
+wrote its file before its folder existed) and needed a second invocation.
+
+**Release 1.1 is not reached.** Its rebuild (runs lane-10 and top-33,
+commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the lane
+with `scan_en` timed in shift mode, but the top still fails after its ECO
+rounds on two hold endpoints and five slew pins (signoff/pending). What
+1.1 changed: `scan_en` is timed in shift mode at both levels (20 ns for the
+tester), and the top builds a balanced enable tree, since timing it showed
+a chain of about 130 buffers that reached the north lanes 94 ns after the
+edge (run top-32); the top's wire RC table was written again from run
+top-32; the lane's abstract carries antenna areas; the scan check's bad
+input follows the chain as built; `make signoff` makes every folder it
+writes, runs every own check and lists each failure; the ECO splits clock
+fanout in every round.
+
+Figures below come from runs lane-08 and top-31 (release 1.0) unless the
+row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-08 |
-| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check (DRC and LVS clean; the kit's extra rules left out above 10,000 cells, as at a release) | top-31 |
-| Core clock, OCV, slow corner | 9.62 ns | top setup +0.068 ns, hold +0.016 ns (fast); lane +0.392 ns, +0.053 ns | top-31, lane-08 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with the release bars) | lane-10 |
+| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check on top-31; top-33 fails hold (-0.087 ns, 2 endpoints) and slew (5 pins) after 2 ECO rounds | top-31, top-33 |
+| Core clock, OCV, slow corner | 9.62 ns | top setup +0.068 ns, hold +0.016 ns (fast); lane +0.392 ns, +0.053 ns | top-31, lane-10 |
+| Scan enable, shift mode | 20 ns budget in the 40 ns period | lane +13.72 ns; top +8.85 ns at `u_lane1/scan_en` (top-32 before the tree: -54.85 ns) | lane-10, top-33 |
 | Flat timing, four lane copies | clean in every mode and corner | clean (setup +0.068 ns, hold +0.013 ns) | top-31 |
 | Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.343 ns, 110.4 ps | top-31 |
-| Static IR drop share | 1.5% top, 1.5% lane | 0.21% top, 0.065% lane | top-31, lane-08 |
-| Power, simulated workload | | 194.7 mW (145.3 mW in the macros), lane 36.25 mW | top-31, lane-08 |
+| Static IR drop share | 1.5% top, 1.5% lane | 0.21% top, 0.065% lane | top-31, lane-10 |
+| Power, simulated workload | | 194.7 mW (145.3 mW in the macros), lane 36.25 mW | top-31, lane-10 |
 | Throughput, rotating and zooming sequence | at least 0.7 pixels per cycle | 0.753 | top bench |
 | Lane latency, no conflicts | at most 18 cycles | 18 | lane bench |
-| Lane utilisation | 52% | 51.8% | lane-08 |
+| Lane utilisation | 52% | 51.8% | lane-10 |
 | Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-31 |
-| Cells per lane, top's own cells | about 16,000 and 14,000 | 34,249 synthesized per lane; 66,871 placed at the top | lane-08, top-31 |
-| Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted | top-31 |
+| Size, lane | requirements about 16,000 cells; planned 32,000 logic cells | 27,142 logic cells as the size check counts them (buffers and ties aside), 34,249 synthesized, 39,806 placed | lane-10 |
+| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 47,137 synthesized (size check passed); 67,035 placed outside the lanes | top-31, top-33 |
+| Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted; bad input (cut chain) caught | top-31, lane-10 |
 | Mutants (lane, top) | 26 of 30, 14 of 20 | 29/30, 18/20 (top 93.3% overall) | sign-off |
 | Coverage, lines and branches | 90% | lane 100% and 100%, top 99.3% and 99.1% | sign-off |
-| Pre-route unit R and C | within 5% of OpenRCX | lane within 5% on its own table; top TopMetal1 C -5.8%, the rest within 2.2% | lane-08, top-31 |
-| Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-08, top-31 |
-| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside, top 41 (setup) and 2 (hold) | lane-08, top-31 |
+| Pre-route unit R and C | within 5% of OpenRCX | lane within 1.9%, top within 2.2% (TopMetal1 C +2.2%) | lane-10, top-33 |
+| Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-10, top-31 |
+| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside, top 41 (setup) and 2 (hold) | lane-10, top-31 |
 
 ## Closed and open
 
-Closed: sign-off of both levels from a clean checkout; the floorplan,
-four-state reset, scan shift and flat timing checks; the hand-off views
-and their check; the stage margins.
+Closed: sign-off of both levels at release 1.0; the lane at 1.1 with
+`scan_en` timed; the top's wire RC table within 5%; the scan check's bad
+input; antenna areas in the lane's abstract (the top's antenna check
+passes with them on run top-33); the floorplan, four-state reset, scan
+shift and flat timing checks; the hand-off views and their check.
 
 Open, each in signoff/pending with its figure and run:
 
-- `stage_margins`: the global-route window. The lane's global route
-  estimates about 37% more wire than is routed, so its worst endpoints read
-  0.29 ns worse than at sign-off; the top's window misses on 41 setup and 2
-  hold endpoints.
-- `rc_correlation`: the top's TopMetal1 capacitance is 5.8% below the
-  extraction of run top-31; the top's table comes from run top-18's.
-- `scan_shift_bad`: the scan check's bad input could not be made on the
-  routed lane's chain order, so the check was not seen to fail on this run.
+- `top_hold_eco`, `top_slew_eco`: the top of release 1.1 after its ECO
+  rounds (hold on two SRAM write data pins, slew on a 3.1 mm scan input
+  net that needs a repeater). Release 1.1 and its tag wait for these.
+- `stage_margins`: the global-route window, after a third attempt at its
+  cause. At the lane the global route is as long as the routed wire, and
+  the estimate's wires from each pin to its gcell centre add 22% of net
+  capacitance (runs/lane_gr_window.rst); at the top the ECO's clock and
+  upsizing steps, the clock trunk's estimated latency and global-route
+  detours (runs/top_gr_window.rst).
+- `make rc-compare-bad` failed in run top-33 on a pattern that wanted
+  exactly 7.0%; the pattern now allows the rebuild's own reading (6.4%),
+  not yet run through `make signoff`.
 - Lane mutants 8, 90 and 92 survive; doc/verification.rst gives the
   reason for each and the bench check that bounds the window of 90 and 92.
 - The views' open points listed in doc/integration.rst.
