@@ -46,7 +46,8 @@ round (runs/top_19_eco.rst, section 8).
 
 Run top-32's shift row is sign-off's shift mode with ``scan_en`` timed
 (the constraints of commit 7d8c4fe) on its 6_final, and run top-33's ECO
-rows give hold at the slow corner, where it is worst.
+rows give hold at the slow corner for rounds 0 and 1, where it was worst,
+and at the fast corner for round 2.
 
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 Run      Commit   Level    Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC      Area (um2)
@@ -135,7 +136,7 @@ top-32   7d8c4fe  top      shift s-o    -54.850   n/a       +0.021   n/a       n
 top-33   c4d769e  top      global       -0.294    -0.653    -0.293   n/a       n/a      n/a
 top-33   c4d769e  top      ECO 0 s-o    -0.275    n/a       -0.219   n/a       0        n/a
 top-33   6ffa34b  top      ECO 1 s-o    +0.038    0         -0.087   n/a       0        n/a
-top-33   6ffa34b  top      ECO 2 s-o    +0.038    0         -0.087   n/a       0        n/a
+top-33   6ffa34b  top      ECO 2 s-o    +0.045    0         +0.045   n/a       0        n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -160,8 +161,7 @@ Records:
   RC table written again and the lane antenna data tried at the top
 * top_33_clean.rst: runs lane-10 and top-33, the rebuild for release 1.1
   (scan enable timed with its tree, the top's new RC table, the lane's
-  antenna areas); the lane signed off, the top short by two hold
-  endpoints and five slew pins after two ECO rounds
+  antenna areas) and its ECO rounds
 * lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
   window on run lane-09's databases and its cause
 * top_gr_window.rst: runs top-gr-1 to top-gr-5, the top's global-route

@@ -25,11 +25,11 @@ sampler_lane,cell_area_um2,670606
 sampler_lane,core_area_um2,1.84889e+06
 sampler_lane,die_area_um2,1.8666e+06
 sampler_lane,excepted_endpoints,0
-sampler_lane,exceptions,4
+sampler_lane,exceptions,3
 sampler_lane,hold_slack_ns,0.052738
 sampler_lane,period_ns,9.62
 sampler_lane,power_mw,36.2504
 sampler_lane,setup_slack_ns,0.392363
 sampler_lane,synth_cells,34249
-sampler_lane,timed_endpoints,22432
+sampler_lane,timed_endpoints,27844
 sampler_lane,wire_length_um,1.94638e+06

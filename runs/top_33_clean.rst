@@ -61,29 +61,24 @@ three unread inputs carry a comment.
 4 Top ECO rounds
 ================
 
-Each round's timing, layout and frozen checks, hold at the fast corner
-unless stated::
+Each round's timing, layout and frozen checks::
 
     round  setup (slow)        hold                  electrical
     0      -0.275 ns (6)       -0.219 ns (slow, 1)   30 slew, 2 cap, 3 fanout (13 loads)
     1      +0.038 ns           -0.087 ns (slow, 2)   5 slew, 1 cap
-    2      +0.038 ns           -0.087 ns (slow, 2)   5 slew, 1 cap
+    2      +0.045 ns           +0.045 ns (fast)      1 cap (place41788/X, 300.1 fF of 300)
 
-Setup and the clock checks pass after round 1, and shift mode gives
-``scan_en`` +8.85 ns at ``u_lane1/scan_en`` (slow corner), against
--54.85 ns on run top-32. The antenna check passes with the lane's antenna
-areas in the abstract. Two faults remain, and the rounds do not move them:
-
-* Hold on ``A_DIN[58]`` of the reference band macros ``g_macro[1]`` and
-  ``g_macro[2]``, 0.087 ns short at the slow corner. The ECO's hold repair
-  leaves these two endpoints in every round.
-* Slew of 4.21 ns on the 3.1 mm net from the south scan port buffer
-  ``wire34423`` (already ``sg13g2_buf_16``) to ``u_lane1/scan_in[0]``,
-  which needs a repeater that the ECO's resizing cannot place.
+Round 1 left hold 0.087 ns short on ``A_DIN[58]`` of two reference band
+macros and a slew of 4.21 ns on the 3.1 mm net from the south scan port
+buffer ``wire34423`` to ``u_lane1/scan_in[0]``; round 2 repaired both. In
+round 2 shift mode gives ``scan_en`` +8.87 ns at ``u_lane1/scan_en`` (slow
+corner), against -54.85 ns on run top-32, clock pin slew is 134 ps and the
+antenna check passes with the lane's antenna areas in the abstract.
 
 The frozen check of rounds 1 and 2 failed on the clock twins that the
-fanout split adds, which the round's except list does not name; the top's
-own sign-off configuration freezes nothing.
+fanout split adds, which the round's except list does not name. The top's
+own sign-off configuration freezes nothing, and the rounds' clean test
+reads only the slack, clocks, electrical, routing and antenna checks.
 
 5 Own checks
 ============
@@ -102,5 +97,5 @@ sign-off and were not read for this record.
 6 Not done
 ==========
 
-The top's whole sign-off, its release run and the tag of release 1.1 were
-not reached. Release 1.0 stays the signed-off state.
+At the time of this record round 3 and the top's whole sign-off were
+running.

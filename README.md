@@ -26,10 +26,11 @@ lane 30 checks, top 31 checks, the locked limits compared); runs/top_31_clean.rs
 At `v1.0` a clean `make signoff` stopped in the top's ECO stage (a rule
 wrote its file before its folder existed) and needed a second invocation.
 
-**Release 1.1 is not reached.** Its rebuild (runs lane-10 and top-33,
-commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the lane
-with `scan_en` timed in shift mode, but the top still fails after its ECO
-rounds on two hold endpoints and five slew pins (signoff/pending). What
+**Release 1.1 is not yet signed off.** Its rebuild (runs lane-10 and
+top-33, commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the
+lane with `scan_en` timed in shift mode. After two ECO rounds the top
+passes setup and hold (+0.045 ns each) and misses one capacitance limit by
+0.1 fF; its third round and whole sign-off were running at this commit. What
 1.1 changed: `scan_en` is timed in shift mode at both levels (20 ns for the
 tester), and the top builds a balanced enable tree, since timing it showed
 a chain of about 130 buffers that reached the north lanes 94 ns after the
@@ -45,9 +46,9 @@ row names another run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with the release bars) | lane-10 |
-| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check on top-31; top-33 fails hold (-0.087 ns, 2 endpoints) and slew (5 pins) after 2 ECO rounds | top-31, top-33 |
+| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check on top-31; top-33 after ECO round 2: timing passes, one pin 0.1 fF over its capacitance limit | top-31, top-33 |
 | Core clock, OCV, slow corner | 9.62 ns | top setup +0.068 ns, hold +0.016 ns (fast); lane +0.392 ns, +0.053 ns | top-31, lane-10 |
-| Scan enable, shift mode | 20 ns budget in the 40 ns period | lane +13.72 ns; top +8.85 ns at `u_lane1/scan_en` (top-32 before the tree: -54.85 ns) | lane-10, top-33 |
+| Scan enable, shift mode | 20 ns budget in the 40 ns period | lane +13.72 ns; top +8.87 ns at `u_lane1/scan_en` (top-32 before the tree: -54.85 ns) | lane-10, top-33 |
 | Flat timing, four lane copies | clean in every mode and corner | clean (setup +0.068 ns, hold +0.013 ns) | top-31 |
 | Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.343 ns, 110.4 ps | top-31 |
 | Static IR drop share | 1.5% top, 1.5% lane | 0.21% top, 0.065% lane | top-31, lane-10 |
@@ -75,9 +76,8 @@ shift and flat timing checks; the hand-off views and their check.
 
 Open, each in signoff/pending with its figure and run:
 
-- `top_hold_eco`, `top_slew_eco`: the top of release 1.1 after its ECO
-  rounds (hold on two SRAM write data pins, slew on a 3.1 mm scan input
-  net that needs a repeater). Release 1.1 and its tag wait for these.
+- `top_eco_capacitance`: the top of release 1.1 after ECO round 2. Its
+  whole sign-off, the release runs and the tag `v1.1` wait for it.
 - `stage_margins`: the global-route window, after a third attempt at its
   cause. At the lane the global route is as long as the routed wire, and
   the estimate's wires from each pin to its gcell centre add 22% of net
