@@ -253,24 +253,21 @@ Level      Table                         Written from
 =========  ============================  ======================================
 Lane       flow/kit/layer_rc_lane.tcl    the routed lane's extraction, at
                                          commit df6e317, read by runs lane-07
-                                         and lane-08
-Top        flow/kit/layer_rc.tcl         run top-18's extraction of the routed
-                                         top, at commit 05c768a, read from run
-                                         top-19 on (runs/top_18_correlation.rst)
+                                         to lane-10
+Top        flow/kit/layer_rc.tcl         run top-32's extraction of the routed
+                                         top, written at commit c4d769e, read by run
+                                         top-33 (runs/top_32_rebuild.rst)
 =========  ============================  ======================================
 
 The tables hold nominal figures. flow/kit/corner_rc.tcl sets every
 capacitance again for the slow corner at 1.12 times nominal and for the
 fast corner at 0.88 times, as sign-off extracts them, and keeps resistance.
 
-On run lane-08 every layer and via of the lane's table lies within 5% of
-that run's extraction. On run top-31 the top's TopMetal1 capacitance is
-5.8% below extraction (0.147 against 0.156 fF/um), against the
-specification's 5%, and every other figure is within 2.2%. Run top-31
-routes 83,821 um on TopMetal1, and the table was written before the
-TopMetal1 pitch changed. This item is open in signoff/pending, and the
-top's table must be written again from a routed top before a next block
-takes its TopMetal1 figure.
+On run lane-10 every layer and via of the lane's table lies within 1.9% of
+that run's extraction, and on run top-33 (ECO round 2's database) every
+layer and via of the top's table within 2.2% (TopMetal1 capacitance
++2.2%). The top's earlier table, from run top-18, read TopMetal1 5.8% low,
+because it was written before the TopMetal1 pitch changed.
 
 7.4 Stage margins
 -----------------
