@@ -137,6 +137,7 @@ top-33   c4d769e  top      global       -0.294    -0.653    -0.293   n/a       n
 top-33   c4d769e  top      ECO 0 s-o    -0.275    n/a       -0.219   n/a       0        n/a
 top-33   6ffa34b  top      ECO 1 s-o    +0.038    0         -0.087   n/a       0        n/a
 top-33   6ffa34b  top      ECO 2 s-o    +0.045    0         +0.045   n/a       0        n/a
+top-33   6ffa34b  top      sign-off     +0.045    0         +0.045   n/a       0        1,122,811
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 Records:
@@ -161,7 +162,8 @@ Records:
   RC table written again and the lane antenna data tried at the top
 * top_33_clean.rst: runs lane-10 and top-33, the rebuild for release 1.1
   (scan enable timed with its tree, the top's new RC table, the lane's
-  antenna areas) and its ECO rounds
+  antenna areas), its ECO rounds and its sign-off (FAIL on one pin
+  0.1 fF over its capacitance limit)
 * lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
   window on run lane-09's databases and its cause
 * top_gr_window.rst: runs top-gr-1 to top-gr-5, the top's global-route

@@ -67,6 +67,7 @@ Each round's timing, layout and frozen checks::
     0      -0.275 ns (6)       -0.219 ns (slow, 1)   30 slew, 2 cap, 3 fanout (13 loads)
     1      +0.038 ns           -0.087 ns (slow, 2)   5 slew, 1 cap
     2      +0.045 ns           +0.045 ns (fast)      1 cap (place41788/X, 300.1 fF of 300)
+    3      +0.045 ns           +0.045 ns (fast)      1 cap (the same pin, untouched)
 
 Round 1 left hold 0.087 ns short on ``A_DIN[58]`` of two reference band
 macros and a slew of 4.21 ns on the 3.1 mm net from the south scan port
@@ -75,27 +76,67 @@ round 2 shift mode gives ``scan_en`` +8.87 ns at ``u_lane1/scan_en`` (slow
 corner), against -54.85 ns on run top-32, clock pin slew is 134 ps and the
 antenna check passes with the lane's antenna areas in the abstract.
 
+Round 3 changed nothing on that net: the ECO's own check, on sign-off's
+parasitics, reads the pin under its limit, so no step picks it up ("0
+drivers upsized for slew or capacitance").
+
 The frozen check of rounds 1 and 2 failed on the clock twins that the
 fanout split adds, which the round's except list does not name. The top's
 own sign-off configuration freezes nothing, and the rounds' clean test
 reads only the slack, clocks, electrical, routing and antenna checks.
 
-5 Own checks
+5 Whole sign-off
+================
+
+``signoff run signoff/sampler.toml --record`` on 6_eco (round 3) took
+1,798 s at 12 threads::
+
+    SIGNOFF FAIL sampler (not signed off): 28 passed; failed: electrical
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place41788/X 300.1 fF (at most 300)
+
+Every other check passed: setup +0.045 ns and hold +0.045 ns (fast),
+shift-mode setup +8.87 ns, clock pin slew 134.4 ps, DRC (590 rules) and
+LVS clean, antenna with the lane's areas, static IR drop 0.233% (VSS) and
+0.092% (VDD), 194.6 mW, 37,687 logic cells as the size check counts them
+(28,000 planned, 42,000 allowed), 1,122,811 um2 of cell area and 10.95 m
+of wire. The lane's sign-off passed (28 checks), and ``signoff run
+--release`` on the lane passed in the project's own folder with the locked
+limits compared (30 checks).
+
+6 Own checks
 ============
 
-Run by hand in the same build folder while the ECO rounds went on:
-``make scan-shift-bad`` cut flop 338 of lane chain 3 (675 flops) and the
-check failed on it as it should. ``make stage-margins-lane`` repeated run
-lane-08's window (91 outside). ``make rc-compare`` passed at both levels,
-the lane within 1.9% and the top within 2.2% (TopMetal1 C +2.2%, measured
-on ECO round 2's database). ``make rc-compare-bad`` found the 7% Metal3
-fault, but its pattern expected exactly 7.0% where the rebuild's own
-extraction reads 6.4%, so the target failed. The commit that adds this record
-widens the pattern. The other own checks run in the make after the top's
-sign-off and were not read for this record.
+The own checks ran from the make's list after the top's sign-off, as
+listed below.
 
-6 Not done
+=====================  ======  =================================================
+Check                  Result  Figure
+=====================  ======  =================================================
+check-floorplan        pass    15 lane targets met
+check-floorplan-bad    pass    both faults found
+top-check-floorplan    pass    25 top targets met
+xcheck, xcheck-bad     pass    lane and top clean, unreset addr_ready found
+scan-shift             pass    8 lane chains, 44 top chains (29,838 flops)
+scan-shift-bad         pass    flop 338 of lane chain 3 cut and found
+rc-compare             pass    lane within 1.9%, top within 2.2%
+rc-compare-bad         fail    the 7% Metal3 fault reads 6.4% against the
+                               rebuild's own extraction, and the make's
+                               pattern wanted exactly 7.0%
+stage-margins-lane     fail    91 of 200 outside the 0.3 ns window
+stage-margins-top      fail    100 setup and 1 hold outside the window
+stage-margins-bad      pass    shifted slack found
+flat-timing            fail    func slow setup -0.036 ns, u_core_reset.sync to
+                               u_lane0 result_pixel0[2] (reset release)
+flat-timing-bad        pass    net without parasitics found
+=====================  ======  =================================================
+
+The views, their checks and the pictures ran last; section 7 of the
+closing notes of this run gives their result where it was read.
+
+7 Not done
 ==========
 
-At the time of this record round 3 and the top's whole sign-off were
-running.
+Release 1.1 was not reached: the top's sign-off fails on one pin, 0.1 fF
+over its capacitance limit, and the flat timing on a reset release path
+into ``u_lane0`` (-0.036 ns). No further ECO round was run, the top's
+release run was not made, and ``v1.1`` is not tagged.

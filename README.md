@@ -26,11 +26,12 @@ lane 30 checks, top 31 checks, the locked limits compared); runs/top_31_clean.rs
 At `v1.0` a clean `make signoff` stopped in the top's ECO stage (a rule
 wrote its file before its folder existed) and needed a second invocation.
 
-**Release 1.1 is not yet signed off.** Its rebuild (runs lane-10 and
-top-33, commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the
-lane with `scan_en` timed in shift mode. After two ECO rounds the top
-passes setup and hold (+0.045 ns each) and misses one capacitance limit by
-0.1 fF; its third round and whole sign-off were running at this commit. What
+**Release 1.1 is not reached.** Its rebuild (runs lane-10 and top-33,
+commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the lane
+with `scan_en` timed in shift mode, also under the release bars. The top
+passes 28 of its 29 checks after three ECO rounds and fails on one pin
+0.1 fF over its capacitance limit, and the own flat timing check finds a
+reset release path into `u_lane0` 0.036 ns short. What
 1.1 changed: `scan_en` is timed in shift mode at both levels (20 ns for the
 tester), and the top builds a balanced enable tree, since timing it showed
 a chain of about 130 buffers that reached the north lanes 94 ns after the
@@ -45,11 +46,11 @@ row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 with the release bars) | lane-10 |
-| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check on top-31; top-33 after ECO round 2: timing passes, one pin 0.1 fF over its capacitance limit | top-31, top-33 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (30 with the release bars and the lock compared) | lane-10 |
+| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check on top-31; top-33 FAIL on one pin 0.1 fF over its capacitance limit, 28 other checks pass (setup and hold +0.045 ns, DRC and LVS clean, 194.6 mW, IR 0.233%) | top-31, top-33 |
 | Core clock, OCV, slow corner | 9.62 ns | top setup +0.068 ns, hold +0.016 ns (fast); lane +0.392 ns, +0.053 ns | top-31, lane-10 |
 | Scan enable, shift mode | 20 ns budget in the 40 ns period | lane +13.72 ns; top +8.87 ns at `u_lane1/scan_en` (top-32 before the tree: -54.85 ns) | lane-10, top-33 |
-| Flat timing, four lane copies | clean in every mode and corner | clean (setup +0.068 ns, hold +0.013 ns) | top-31 |
+| Flat timing, four lane copies | clean in every mode and corner | clean on top-31 (setup +0.068 ns, hold +0.013 ns); top-33 func slow -0.036 ns (reset release into `u_lane0`) | top-31, top-33 |
 | Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.343 ns, 110.4 ps | top-31 |
 | Static IR drop share | 1.5% top, 1.5% lane | 0.21% top, 0.065% lane | top-31, lane-10 |
 | Power, simulated workload | | 194.7 mW (145.3 mW in the macros), lane 36.25 mW | top-31, lane-10 |
@@ -58,35 +59,43 @@ row names another run.
 | Lane utilisation | 52% | 51.8% | lane-10 |
 | Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-31 |
 | Size, lane | requirements about 16,000 cells; planned 32,000 logic cells | 27,142 logic cells as the size check counts them (buffers and ties aside), 34,249 synthesized, 39,806 placed | lane-10 |
-| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 47,137 synthesized (size check passed); 67,035 placed outside the lanes | top-31, top-33 |
+| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 37,687 logic cells as the size check counts them, 47,137 synthesized, 67,035 placed outside the lanes | top-33 |
 | Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted; bad input (cut chain) caught | top-31, lane-10 |
 | Mutants (lane, top) | 26 of 30, 14 of 20 | 29/30, 18/20 (top 93.3% overall) | sign-off |
 | Coverage, lines and branches | 90% | lane 100% and 100%, top 99.3% and 99.1% | sign-off |
 | Pre-route unit R and C | within 5% of OpenRCX | lane within 1.9%, top within 2.2% (TopMetal1 C +2.2%) | lane-10, top-33 |
 | Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-10, top-31 |
-| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside, top 41 (setup) and 2 (hold) | lane-10, top-31 |
+| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 41 setup and 2 hold on top-31, 100 and 1 on top-33 | lane-10, top-31, top-33 |
 
 ## Closed and open
 
 Closed: sign-off of both levels at release 1.0; the lane at 1.1 with
-`scan_en` timed; the top's wire RC table within 5%; the scan check's bad
+`scan_en` timed, under the release bars; the top's `scan_en` tree
+(+8.87 ns in shift mode); the top's wire RC table within 5%; the scan check's bad
 input; antenna areas in the lane's abstract (the top's antenna check
 passes with them on run top-33); the floorplan, four-state reset, scan
 shift and flat timing checks; the hand-off views and their check.
 
 Open, each in signoff/pending with its figure and run:
 
-- `top_eco_capacitance`: the top of release 1.1 after ECO round 2. Its
-  whole sign-off, the release runs and the tag `v1.1` wait for it.
+- `top_eco_capacitance`: the top of release 1.1 (run top-33) fails
+  sign-off on `place41788/X`, 300.1 fF against 300; the ECO's own check
+  reads it under the limit, so no round touches it. Release 1.1, its
+  release runs and the tag `v1.1` wait for it.
+- `flat_timing_top33`: flat timing of run top-33 finds the reset release
+  from `u_core_reset.sync` into `u_lane0` 0.036 ns short at the slow
+  corner, which the hierarchical sign-off (lane by its Liberty view)
+  passes.
 - `stage_margins`: the global-route window, after a third attempt at its
   cause. At the lane the global route is as long as the routed wire, and
   the estimate's wires from each pin to its gcell centre add 22% of net
   capacitance (runs/lane_gr_window.rst); at the top the ECO's clock and
   upsizing steps, the clock trunk's estimated latency and global-route
   detours (runs/top_gr_window.rst).
-- `make rc-compare-bad` failed in run top-33 on a pattern that wanted
-  exactly 7.0%; the pattern now allows the rebuild's own reading (6.4%),
-  not yet run through `make signoff`.
+- `rc_compare_bad`: `make rc-compare-bad` failed in run top-33 on a
+  pattern that wanted exactly 7.0%; the pattern now allows the rebuild's
+  own reading (6.4%), which matched by hand, but has not run through
+  `make signoff`.
 - Lane mutants 8, 90 and 92 survive; doc/verification.rst gives the
   reason for each and the bench check that bounds the window of 90 and 92.
 - The views' open points listed in doc/integration.rst.
