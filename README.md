@@ -114,8 +114,10 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit 2f48505 (about 18 minutes on 3 cores, beside the release runs). `make signoff` took under 3 hours on 15
-cores (stage times in runs/top_31_clean.rst). Other targets:
+of commit e26512d (1,099 s on 3 cores, beside the release rebuild).
+`make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
+in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
+global route alone took 69 minutes (runs/top_33_clean.rst). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
@@ -124,7 +126,8 @@ cores (stage times in runs/top_31_clean.rst). Other targets:
 | `make top-place`, `make top-picture`, `make top-check-floorplan` | top stages through placement and the top's floorplan targets |
 | `make top-gds`, `make top-signoff` | top stages from the clock tree to GDS, and the top's whole sign-off run |
 | `make top-eco`, `make top-eco-signoff` | `TOP_ECO_ROUNDS` ECO rounds (default 3) on the routed top (flow/sampler/eco.tcl), each with the timing, layout and frozen checks whose parasitics the next round reads, and the whole sign-off of the last round with a [frozen] table |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (`--record`), the hand-off views and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each (`--record`), then every own check, the hand-off views and the pictures, with the list of what failed at the end |
+| `make pictures` | PNG of the routed top and lane by unit and the floorplan table by region, in build/pictures |
 | `make views`, `make views-check` | hand-off views of both levels in build/views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of both modes) and their read-back check |
 | `make scan-shift`, `make xcheck` | own scan shift and four-state checks |
 | `make correlation` | RC, stage-margin and flat-timing checks |
