@@ -128,10 +128,17 @@ stage-margins-bad      pass    shifted slack found
 flat-timing            fail    func slow setup -0.036 ns, u_core_reset.sync to
                                u_lane0 result_pixel0[2] (reset release)
 flat-timing-bad        pass    net without parasitics found
+views                  pass    both levels' views built
+views-check            fail    the check still wanted ``scan_en`` held at 1 in
+                               the shift SDC; corrected after the run, it
+                               passed 32 checks on the same views by hand
+views-check-bad        pass    missing Liberty pin, empty SDC and missing
+                               antenna area found
+pictures               pass    routed top and lane, region table
 =====================  ======  =================================================
 
-The views, their checks and the pictures ran last; section 7 of the
-closing notes of this run gives their result where it was read.
+The make ended with ``signoff: FAILED: signoff-top rc-compare-bad
+stage-margins-lane stage-margins-top flat-timing views-check``.
 
 7 Not done
 ==========

@@ -18,9 +18,12 @@ LANE = "sampler_lane"
 TOP = "sampler"
 CORNERS = ("slow", "typ", "fast")
 
-# Case analysis on the test controls in each mode
-MODE_CASE = {"func": "0", "shift": "1"}
-CASE_PORTS = ("scan_en", "test_mode")
+# Case analysis on the test controls in each mode. Shift mode times
+# scan_en, so it must hold no value there.
+MODE_CASE = {
+    "func": {"scan_en": "0", "test_mode": "0"},
+    "shift": {"scan_en": None, "test_mode": "1"},
+}
 
 SUPPLY_USES = ("POWER", "GROUND")
 UNREAD_NOTE = "# no cell on this pin's net"
@@ -453,11 +456,11 @@ def check_sdc(report, path, mode, module):
     if not re.search(r"^create_clock ", text, re.M):
         report.fail(f"{path} creates no clock")
     held = re.findall(r"^set_case_analysis (\S+) \[get_ports \{?([^}\]\s]+)", text, re.M)
-    for port in CASE_PORTS:
+    for port, wanted in MODE_CASE[mode].items():
         values = [value for value, name in held if name == port]
-        if values != [MODE_CASE[mode]]:
+        if values != ([wanted] if wanted else []):
             report.fail(f"{path.name} holds {port} at {values or 'no value'}, "
-                        f"and {mode} mode holds it at {MODE_CASE[mode]}")
+                        f"and {mode} mode holds it at {wanted or 'no value'}")
     ports = set()
     for group in re.findall(r"get_ports \{([^}]*)\}", text) + re.findall(r"get_ports ([^\s{\]]+)\]", text):
         ports.update(plain(name) for name in group.split())
@@ -472,7 +475,7 @@ def check_sdc(report, path, mode, module):
         report.fail(f"{path.name} names instance {name} that the netlist lacks")
     if report.failed == failed:
         report.ok(f"{path.name}: {len(ports)} ports and {len(instances)} instances as in the netlist, "
-                  f"{' and '.join(CASE_PORTS)} held at {MODE_CASE[mode]}")
+                  f"test controls held as {mode} mode holds them")
 
 
 def check_level(report, folder, design, database, lane_lef, conditions, scales):

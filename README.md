@@ -92,6 +92,9 @@ Open, each in signoff/pending with its figure and run:
   capacitance (runs/lane_gr_window.rst); at the top the ECO's clock and
   upsizing steps, the clock trunk's estimated latency and global-route
   detours (runs/top_gr_window.rst).
+- `views_check_scan_en`: `make views-check` failed in run top-33 on the
+  old rule that shift mode holds `scan_en`; corrected, it passed 32 checks
+  on the same views by hand, not yet inside `make signoff`.
 - `rc_compare_bad`: `make rc-compare-bad` failed in run top-33 on a
   pattern that wanted exactly 7.0%; the pattern now allows the rebuild's
   own reading (6.4%), which matched by hand, but has not run through
