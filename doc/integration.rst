@@ -328,8 +328,12 @@ lane-08 and top-31: the top with its four lane copies, DRC and LVS clean,
 static IR drop 0.21% of the top's share and 0.065% of the lane's, and flat
 timing over every lane copy clean in every mode and corner (setup +0.068
 ns, hold +0.013 ns at the fast corner), which confirms the lane port
-budgets. The items below are open.
+budgets. Those runs hold ``scan_en`` by case analysis in every mode, so
+their enable tree is not timed. The rebuild with ``scan_en`` timed (runs
+lane-10 and top-33) signs off the lane, and the top passes every check but
+one capacitance pin (0.1 fF over). The items below are open.
 
-* The global-route window of the stage margins and the top's TopMetal1
-  capacitance, as section 7 says.
+* The top of run top-33: that capacitance pin, and flat timing 0.036 ns
+  short on a reset release into ``u_lane0``.
+* The global-route window of the stage margins, as section 7 says.
 * The views' open points of section 6.
