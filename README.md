@@ -25,6 +25,10 @@ commit 788ecdf). Both levels passed `signoff run --release` (SIGNOFF PASS,
 lane 30 checks, top 31 checks, the locked limits compared); runs/top_31_clean.rst.
 At `v1.0` a clean `make signoff` stopped in the top's ECO stage (a rule
 wrote its file before its folder existed) and needed a second invocation.
+Its sign-off held `scan_en` by case analysis in every mode, and the same
+flow rebuilt (run top-32) shows that its top's enable tree is a chain of
+about 130 buffers reaching the north lanes 94 ns after the edge, so scan
+capture at 25 MHz would fail on the `v1.0` layout.
 
 **Release 1.1 is not reached.** Its rebuild (runs lane-10 and top-33,
 commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the lane
