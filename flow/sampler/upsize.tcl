@@ -2,29 +2,74 @@
 # upsize.tcl    Stronger drivers for nets over their slew or capacitance limit
 # ----------------------------------------------------------------------------
 
-# The pins that report_check_types lists as over their max slew or max
-# capacitance are traced to their nets' drivers. Each driver that is a kit
+# The pins whose max slew or max capacitance slack is below margin times
+# their limit are traced to their nets' drivers. Each driver that is a kit
 # cell outside the clock trees and the held nets is swapped for the
 # strongest cell of its family (the name up to the last '_' and a drive
 # number), so the net and its wires stay as they are. A driver that has no
 # stronger cell, such as a hold delay cell or a lane output, gets the
-# buffer_cell beside it when one is given, which takes over the net's loads
-# (insert_buffer works on the netlist, so it serves where the resizer
-# cannot buffer on sign-off's parasitics). Returns the number of cells
-# swapped or added; the report goes to the file given.
-proc upsize_violating_drivers {report {buffer_cell ""}} {
-  tee -file $report -quiet {report_check_types -max_slew -max_capacitance -violators}
+# buffer_cell beside it when one is given and the pin is over its limit,
+# which takes over the net's loads (insert_buffer works on the netlist, so
+# it serves where the resizer cannot buffer on sign-off's parasitics).
+# Returns the number of cells swapped or added; the report goes to the file
+# given.
+#
+# The pins are read from the worst upsize_report_count of each check, never
+# from report_check_types -violators: that filter counts a capacitance
+# slack under 1 fF as zero, and left place41788/X at 300.1 fF against 300
+# on run top-33 while sign-off failed it.
+set upsize_report_count 3000
+
+proc upsize_violating_drivers {report {margin 0.0} {buffer_cell ""}} {
+  set_cmd_units -digits 4
+  tee -file $report -quiet [list report_check_types -max_slew -max_capacitance -max_count $::upsize_report_count]
+  set_cmd_units -digits 2
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
+
+  # Every listed pin must be parsed, and the last one of each check must
+  # lie outside the margin, else the list was cut short
+  set selected {}
+  set listed 0
+  set last_inside 0
+  set unparsed_lines 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max *" $line] || [string match "Pin *" $line] || [string match "---*" $line]} {
+      if {[string match "max *" $line]} {
+        if {$listed >= $::upsize_report_count && $last_inside} {
+          error "upsize: more than $::upsize_report_count pins within the margin in one check"
+        }
+        set listed 0
+        set last_inside 0
+      }
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> name limit value slack]} {
+      puts "upsize: unparsed line '$line'"
+      incr unparsed_lines
+      continue
+    }
+    incr listed
+    set last_inside [expr {$slack < $margin * $limit}]
+    if {$last_inside} {
+      lappend selected $name [expr {$slack < 0.0}]
+    }
+  }
+  if {$listed >= $::upsize_report_count && $last_inside} {
+    error "upsize: more than $::upsize_report_count pins within the margin in one check"
+  }
+  if {$unparsed_lines > 0} {
+    error "upsize: $unparsed_lines report lines could not be parsed"
+  }
+  puts "upsize: [expr {[llength $selected] / 2}] pins within [expr {$margin * 100}]% of their slew or capacitance limit"
 
   set block [ord::get_db_block]
   set db [ord::get_db]
   set drivers [dict create]
   set unparsed 0
-  foreach line $lines {
-    if {![string match "*(VIOLATED)" $line]} continue
-    set name [lindex [string trim $line] 0]
+  foreach {name over} $selected {
     set k [string last / $name]
     if {$k < 0} {
       # A port over its limit has no cell to swap
@@ -48,7 +93,11 @@ proc upsize_violating_drivers {report {buffer_cell ""}} {
     if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
-        dict set drivers [$net getName] [list [$candidate getInst] $net $candidate]
+        set over_before 0
+        if {[dict exists $drivers [$net getName]]} {
+          set over_before [lindex [dict get $drivers [$net getName]] 3]
+        }
+        dict set drivers [$net getName] [list [$candidate getInst] $net $candidate [expr {$over || $over_before}]]
       }
     }
   }
@@ -65,7 +114,7 @@ proc upsize_violating_drivers {report {buffer_cell ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set added 0
   dict for {net_name entry} $drivers {
-    lassign $entry inst net driver_pin
+    lassign $entry inst net driver_pin over
     set name [$inst getName]
     set master [$inst getMaster]
     set best ""
@@ -76,7 +125,7 @@ proc upsize_violating_drivers {report {buffer_cell ""}} {
       puts "upsize: $name [$master getName] -> [$best getName]"
       $inst swapMaster $best
       incr swapped
-    } elseif {$buffer_cell ne ""} {
+    } elseif {$buffer_cell ne "" && $over} {
       lassign [$driver_pin getAvgXY] found x y
       # A driver that is already its family's strongest buffer drives a
       # net too long for any cell (run top-25's first ECO round: a
