@@ -429,3 +429,29 @@ severity, the fix and the run or check that covers it.
        lane's own wiring on that net.
      - Antenna check of the top's sign-off on run top-33,
        ``make views-check views-check-bad``.
+   * - RR-7
+     - Run top-33's last ECO round left ``place41788/X``, a sg13g2_buf_1
+       driving 964 um of wire into ``u_lane1/load_data[118]``, at 300.1 fF
+       against 300, and the top failed sign-off's electrical check on it.
+       The ECO took its pins from ``report_check_types -violators``,
+       whose fuzzy comparison drops a capacitance slack under 1 fF.
+     - moderate
+     - flow/sampler/upsize.tcl reads the worst pins of each check and
+       takes every pin within 5% of its limit (flow/sampler/eco.tcl), as
+       placement repairs to a margin.
+     - Test ECO round on run top-33's database (run top-eco-1), and the
+       electrical check of the release rebuild.
+   * - RR-8
+     - The lane's timing view was optimistic by up to 0.777 ns at a lane
+       input (setup, slow corner), because it was characterised at zero
+       input slew and without the derates. Flat timing of run top-33
+       found the reset release into ``u_lane0`` 0.036 ns short where the
+       hierarchical sign-off passed it by 0.251 ns.
+     - serious
+     - flow/sampler_lane/views.tcl characterises setup at the kit's max
+       transition, writes that limit into the view, and adds each check's
+       derate share. The top's flow then repairs the reset release on an
+       honest view. A balanced reset tree as for ``scan_en`` was tried at
+       placement and was slower into the lanes (run top-reset-1).
+     - ``make view-error view-error-bad`` and flat timing of the release
+       rebuild.

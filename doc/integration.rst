@@ -155,7 +155,51 @@ fast view takes the slow corner's delays and hides hold misses.
 Open points of the views: the supply pins appear in the timing models as
 ordinary pins; the top's LEF blocks every layer over the whole outline;
 the top's timing models are written in the flow's timing mode, not from
-sign-off's own session.
+sign-off's own session, at zero input slew and without the derates.
+
+6.1 Accuracy of the lane's timing view
+--------------------------------------
+
+The top's sign-off times each lane through its Liberty view, whose input
+checks are scalars. ``make view-error`` compares, at every lane pin, the
+worst slack of the hierarchical session (the lane's view) with that of a
+flat session over the lane's own netlist and parasitics (func mode, slow
+and fast corners). The error is the view's slack less the flat slack, so a
+positive error means the view is optimistic, and the check fails above
+0.05 ns, the clock's hold uncertainty. The table gives the largest
+optimism of each pin group on run top-33's top, first with the views of
+run lane-10 and then with the views built as below on the same lane
+(run lane-view-1). The lane has no vector pins, because vectors arrive as
+``load_data`` beats.
+
+===========  ======  ==============================  ==============================
+Group        Corner  Run lane-10 view, setup / hold  Run lane-view-1, setup / hold
+===========  ======  ==============================  ==============================
+Reset        slow    +0.435 / +0.108 ns              -0.298 / -0.134 ns
+Request      slow    +0.549 / +0.161 ns              -0.266 / -0.045 ns
+Load         slow    +0.688 / +0.126 ns              -0.179 / -0.066 ns
+Link out     slow    +0.017 / +0.029 ns              +0.017 / +0.029 ns
+Scan         slow    +0.777 / +0.106 ns              -0.002 / +0.033 ns
+Reset        fast    +0.146 / +0.061 ns              -0.215 / -0.037 ns
+Request      fast    +0.168 / +0.075 ns              -0.282 / -0.012 ns
+Load         fast    +0.322 / +0.054 ns              -0.127 / -0.025 ns
+Link out     fast    +0.007 / +0.011 ns              +0.007 / +0.011 ns
+Scan         fast    +0.342 / +0.052 ns              +0.007 / +0.006 ns
+===========  ======  ==============================  ==============================
+
+Two causes made the run lane-10 view optimistic. It was characterised at
+zero input slew, where the top drives some lane inputs at up to 2.4 ns
+(the error rose 0.215 ns for each ns of pin slew), and
+``write_timing_model`` sets the SDC derates aside, which left 5% of the
+lane's internal data delay and clock latency out of each check (0.22 ns of
+the 0.287 ns on ``u_lane0/rst_n``). flow/sampler_lane/views.tcl now takes
+each setup check at the kit's max transition of 2.5074 ns, writes that
+limit into the view as the input pins' ``max_transition``, so that the
+top's sign-off holds every lane input to it, takes hold at zero slew, and
+adds to each input check the difference of its slack with and without the
+derates. The outputs keep a residual optimism of up to 0.033 ns, from
+the derates on the clock-to-output paths, which the output tables do not
+carry.
 
 7 Flow defaults for the next SG13G2 block
 =========================================
@@ -298,6 +342,14 @@ global-route window of the specification (200 worst endpoints within
 0.3 ns of sign-off) was not met on those runs (lane 91 and top 41 setup
 endpoints outside it, runs/top_31_clean.rst), and is open in
 signoff/pending.
+
+The ECO's driver upsizing reads every pin whose slew or capacitance slack
+is below 5% of its limit from ``report_check_types -max_count``, never
+from its ``-violators`` list. That list compares with OpenSTA's fuzzy
+test, which takes any capacitance slack under 1 fF for zero, so a pin
+0.127 fF over its limit is not listed while sign-off fails it
+(``place41788/X`` on run top-33). A driver that is its family's strongest
+cell gets a repeater only where its pin is over the limit.
 
 7.5 Overriding a default
 ------------------------

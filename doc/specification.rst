@@ -676,6 +676,13 @@ Result, credit, status and scan outputs     4.8 ns output   4.53 ns
 
 The lane's share is 9.33 - 4.8 ns, before the derate.
 
+The lane's timing view, by which the top is signed off, takes each input's
+setup check at the kit's max transition of 2.5074 ns and states that limit
+as the pin's ``max_transition``, so the top must deliver every lane input
+within it. Hold is taken at zero slew. Each check carries the lane's
+derates, which the model writer leaves out (Sampler integration notes, section
+6.1).
+
 8.4 Memory paths and hold
 -------------------------
 

@@ -33,8 +33,8 @@ define need
 	done
 endef
 
-correlation: rc-compare stage-margins-lane stage-margins-top flat-timing
-correlation-bad: rc-compare-bad stage-margins-bad flat-timing-bad
+correlation: rc-compare stage-margins-lane stage-margins-top flat-timing view-error
+correlation-bad: rc-compare-bad stage-margins-bad flat-timing-bad view-error-bad
 
 # ============================================================================
 # Per-layer RC
@@ -144,3 +144,37 @@ flat-timing-bad:
 	  sta -no_init -exit scripts/flat_timing.tcl > $(CORRELATION)/flat_bad/flat_timing.log 2>&1
 	grep -q "FAIL func/slow_1p08V_125C 1 nets without parasitics" $(CORRELATION)/flat_bad/flat_timing.log
 	@echo "flat-timing-bad: net without parasitics found"
+
+# ============================================================================
+# Lane timing view error
+# ============================================================================
+
+.PHONY: view-error view-error-bad
+
+VIEW_ERROR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_TOP_DIR=$(SIGNOFF_top) \
+                 VIEW_LANE_DIR=$(SIGNOFF_lane) VIEW_LANE_VIEWS=$(LANE)/views
+
+view-error:
+	$(call need,$(SIGNOFF_top)/layout/final.v $(SIGNOFF_lane)/layout/final.v)
+	$(VIEW_ERROR_ENV) VIEW_REPORTS=$(CORRELATION)/view_error scripts/view_error.sh
+
+# A pin group that the lane lacks, a top without its fast SPEF and a
+# tolerance below every error must each stop the check
+view-error-bad:
+	$(call need,$(SIGNOFF_top)/layout/final.v)
+	rm -rf $(CORRELATION)/view_error_bad
+	mkdir -p $(CORRELATION)/view_error_bad/top/layout $(CORRELATION)/view_error_bad/top/parasitics
+	! $(VIEW_ERROR_ENV) VIEW_GROUPS='vector {input vector_*}' VIEW_CORNERS=slow_1p08V_125C \
+	  VIEW_REPORTS=$(CORRELATION)/view_error_bad/groups scripts/view_error.sh \
+	  > $(CORRELATION)/view_error_bad/groups.log
+	grep -q "FAIL func/slow_1p08V_125C 4 lane pin groups not found" $(CORRELATION)/view_error_bad/groups.log
+	ln -s $(SIGNOFF_top)/layout/final.v $(CORRELATION)/view_error_bad/top/layout/final.v
+	! $(VIEW_ERROR_ENV) VIEW_TOP_DIR=$(CORRELATION)/view_error_bad/top VIEW_CORNERS=fast_1p32V_m40C \
+	  VIEW_REPORTS=$(CORRELATION)/view_error_bad/spef scripts/view_error.sh \
+	  > $(CORRELATION)/view_error_bad/spef.log
+	grep -q "FAIL .*/top/parasitics/fast_1p32V_m40C.spef is missing" $(CORRELATION)/view_error_bad/spef.log
+	! $(VIEW_ERROR_ENV) VIEW_TOLERANCE=-1.0 VIEW_CORNERS=slow_1p08V_125C \
+	  VIEW_REPORTS=$(CORRELATION)/view_error_bad/tolerance scripts/view_error.sh \
+	  > $(CORRELATION)/view_error_bad/tolerance.log
+	grep -q "FAIL func/slow_1p08V_125C .* view optimistic by" $(CORRELATION)/view_error_bad/tolerance.log
+	@echo "view-error-bad: missing pin group, missing SPEF and optimistic view found"
