@@ -8,6 +8,7 @@ FLOW_WORK    := $(BUILD)/flow
 PLATFORM_DIR := $(FLOW_WORK)/platform/ihp-sg13g2
 LANE         := $(FLOW_WORK)/sampler_lane
 NUM_CORES    ?= 6
+TOP_THREADS  ?= 8
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 
@@ -272,12 +273,15 @@ define timed_signoff
 endef
 
 # The lane's sign-off runs beside the top's build, which needs only the
-# lane's views: NUM_CORES threads for the one, TOP_THREADS for the other.
+# lane's views: NUM_CORES threads for the one, TOP_THREADS for the other,
+# 14 of the machine's 15 cores by default. The top's sign-off then runs
+# alone on SIGNOFF_TOP_THREADS.
 # Every own check runs even when an earlier step failed, and the make fails
 # at the end with the list of what failed.
 OWN_CHECKS = check-floorplan check-floorplan-bad top-check-floorplan xcheck xcheck-bad \
              scan-shift scan-shift-bad rc-compare rc-compare-bad stage-margins-lane stage-margins-top \
-             stage-margins-bad flat-timing flat-timing-bad views views-check views-check-bad pictures
+             stage-margins-bad flat-timing flat-timing-bad view-error view-error-bad views views-check \
+             views-check-bad pictures
 
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-gds lane-views

@@ -11,7 +11,7 @@ times, and holds 17 SRAM macros.
 
 ![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-33, ECO round 2)](runs/top_33_routed.png)
 
-![Routed lane by unit, two 1024x64 banks along its south edge (run lane-10)](runs/lane_10_routed.png)
+![Routed lane by unit, two 1024x64 banks along its north edge with their pins facing the logic (run lane-10)](runs/lane_10_routed.png)
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the integration notes (views, pins, clocks, supplies,
