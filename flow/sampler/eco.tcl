@@ -188,10 +188,9 @@ if {"clock_slew" in $steps} {
 # (RSZ-0075), and repair_design's wire buffers on nets across the lanes
 # were legalized hundreds of microns away (run top-18's ECO). A weak driver
 # on a long net is instead swapped for a stronger cell of its family, which
-# keeps its net and its wires. Every pin within 5% of its limit is taken,
-# as placement repairs to a margin, because sign-off's extraction of an
-# ECO's neighbours moves a pin by a few femtofarads (run top-33's round 3
-# left place41788/X 0.1 fF over).
+# keeps its net and its wires. Every pin within 5% of its capacitance
+# limit is taken, as placement repairs to a margin (run top-33's round 3
+# left place41788/X 0.1 fF over), and every pin over its slew limit.
 set eco_electrical_margin 0.05
 if {"upsize" in $steps} {
   source flow/sampler/upsize.tcl

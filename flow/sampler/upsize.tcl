@@ -2,8 +2,9 @@
 # upsize.tcl    Stronger drivers for nets over their slew or capacitance limit
 # ----------------------------------------------------------------------------
 
-# The pins whose max slew or max capacitance slack is below margin times
-# their limit are traced to their nets' drivers. Each driver that is a kit
+# The pins over their max slew limit, and those whose max capacitance
+# slack is below margin times their limit, are traced to their nets'
+# drivers. Each driver that is a kit
 # cell outside the clock trees and the held nets is swapped for the
 # strongest cell of its family (the name up to the last '_' and a drive
 # number), so the net and its wires stay as they are. A driver that has no
@@ -17,7 +18,11 @@
 # The pins are read from the worst upsize_report_count of each check, never
 # from report_check_types -violators: that filter counts a capacitance
 # slack under 1 fF as zero, and left place41788/X at 300.1 fF against 300
-# on run top-33 while sign-off failed it.
+# on run top-33 while sign-off failed it. Slew takes no margin, because its
+# reading has no such tolerance and a swapped driver's net is routed again:
+# on run top-eco-1, buf_8 to buf_16 on net18242 (3.1 mm into
+# u_lane1/scan_in[6]) came back with 3.4 times the resistance, and the pin's
+# slew rose from 2.39 to 5.29 ns.
 set upsize_report_count 3000
 
 proc upsize_violating_drivers {report {margin 0.0} {buffer_cell ""}} {
@@ -31,6 +36,7 @@ proc upsize_violating_drivers {report {margin 0.0} {buffer_cell ""}} {
   # Every listed pin must be parsed, and the last one of each check must
   # lie outside the margin, else the list was cut short
   set selected {}
+  set check ""
   set listed 0
   set last_inside 0
   set unparsed_lines 0
@@ -41,6 +47,7 @@ proc upsize_violating_drivers {report {margin 0.0} {buffer_cell ""}} {
         if {$listed >= $::upsize_report_count && $last_inside} {
           error "upsize: more than $::upsize_report_count pins within the margin in one check"
         }
+        set check $line
         set listed 0
         set last_inside 0
       }
@@ -52,7 +59,13 @@ proc upsize_violating_drivers {report {margin 0.0} {buffer_cell ""}} {
       continue
     }
     incr listed
-    set last_inside [expr {$slack < $margin * $limit}]
+    if {$check eq "max slew"} {
+      set last_inside [expr {$slack < 0.0}]
+    } elseif {$check eq "max capacitance"} {
+      set last_inside [expr {$slack < $margin * $limit}]
+    } else {
+      error "upsize: pin $name under an unknown check '$check'"
+    }
     if {$last_inside} {
       lappend selected $name [expr {$slack < 0.0}]
     }
@@ -63,7 +76,7 @@ proc upsize_violating_drivers {report {margin 0.0} {buffer_cell ""}} {
   if {$unparsed_lines > 0} {
     error "upsize: $unparsed_lines report lines could not be parsed"
   }
-  puts "upsize: [expr {[llength $selected] / 2}] pins within [expr {$margin * 100}]% of their slew or capacitance limit"
+  puts "upsize: [expr {[llength $selected] / 2}] pins over their slew limit or within [expr {$margin * 100}]% of their capacitance limit"
 
   set block [ord::get_db_block]
   set db [ord::get_db]

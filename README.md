@@ -124,7 +124,12 @@ check. It last passed through .ci/run, with an empty HOME, on a fresh clone
 of commit c9c9889 (1,059 s on 3 cores).
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
-global route alone took 69 minutes (runs/top_33_clean.rst). Other targets:
+global route alone took 69 minutes (runs/top_33_clean.rst) while other
+runs shared the machine. Its thread counts are set so that they never add
+up to more than the machine's 15 cores: the lane's flow runs on
+`NUM_CORES` (6), the lane's sign-off (6) beside the top's build
+(`TOP_THREADS`, 8), and the top's sign-off alone on `SIGNOFF_TOP_THREADS`
+(12). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
