@@ -140,6 +140,24 @@ top-33   6ffa34b  top      ECO 2 s-o    +0.045    0         +0.045   n/a       0
 top-33   6ffa34b  top      sign-off     +0.045    0         +0.045   n/a       0        1,122,811
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
+The probes below ran on copies of run top-33's databases ahead of the
+release 1.1 rebuild (runs/release_11_fixes.rst). Runs top-eco-1 and
+top-eco-2 are one ECO round on run top-33's round 3 with sign-off's
+parasitics, with the timing, layout and frozen checks (hold at the fast
+corner); run top-reset-1 is run top-33's placement stage with a balanced
+reset tree, a change of the working tree on commit 41c5d5f that was not
+kept (hold with ideal clocks); run lane-view-1 is run lane-10's timing
+views built again.
+
+===========  =======  =====  ===========  ========  ========  =======  ===================================
+Run          Commit   Level  Stage        WNS (ns)  TNS (ns)  Hold     Result
+===========  =======  =====  ===========  ========  ========  =======  ===================================
+top-eco-1    d832373  top    ECO 4 s-o    +0.016    0         +0.028   slew 5.29 ns on a swapped long net
+top-eco-2    9fff052  top    ECO 4 s-o    +0.031    0         +0.028   capacitance 281 fF, slew 2.494 ns
+top-reset-1  41c5d5f  top    placed       -0.357    -0.436    -0.527   lane reset pins 0.5 to 3.2 ns later
+lane-view-1  dee7755  lane   views        n/a       n/a       n/a      inputs pessimistic, outputs +0.033
+===========  =======  =====  ===========  ========  ========  =======  ===================================
+
 Records:
 
 * lane_01_first_place.rst: the read tag to multiplier path, fixed by an
@@ -166,6 +184,10 @@ Records:
   0.1 fF over its capacitance limit)
 * lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
   window on run lane-09's databases and its cause
+* release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
+  top-reset-1, the capacitance pin that the ECO did not see, the lane
+  view's optimism and its causes, and a balanced reset tree that was not
+  kept
 * top_gr_window.rst: runs top-gr-1 to top-gr-5, the top's global-route
   window on run top-32's databases and two ECO rounds on a copy: the ECO's
   clock slew and upsizing steps, the clock trunk's estimated latency, the
