@@ -375,17 +375,15 @@ each entry, because synthesis reads them through the platform copy.
 8 What is signed off and what is open
 =====================================
 
-Both levels are signed off (SIGNOFF PASS, release bars included) on runs
-lane-08 and top-31: the top with its four lane copies, DRC and LVS clean,
-static IR drop 0.21% of the top's share and 0.065% of the lane's, and flat
-timing over every lane copy clean in every mode and corner (setup +0.068
-ns, hold +0.013 ns at the fast corner), which confirms the lane port
-budgets. Those runs hold ``scan_en`` by case analysis in every mode, so
-their enable tree is not timed. The rebuild with ``scan_en`` timed (runs
-lane-10 and top-33) signs off the lane, and the top passes every check but
-one capacitance pin (0.1 fF over). The items below are open.
+Both levels are signed off (SIGNOFF PASS, release bars included, the
+locked limits compared) on runs lane-11 and top-34, the release 1.1
+rebuild with ``scan_en`` timed in shift mode: the top with its four lane
+copies, DRC and LVS clean, setup +0.065 ns and hold +0.064 ns, static IR
+drop 0.150% of the top's share and 0.065% of the lane's, and flat timing
+over every lane copy clean in every mode and corner (func slow setup
++0.063 ns, fast hold +0.054 ns). The items below are open.
 
-* The top of run top-33: that capacitance pin, and flat timing 0.036 ns
-  short on a reset release into ``u_lane0``.
+* The lane view's error on seven ``scan_out`` pins of ``u_lane0``, up to
+  0.073 ns optimistic in setup at the slow corner (section 6.1).
 * The global-route window of the stage margins, as section 7 says.
 * The views' open points of section 6.

@@ -62,6 +62,7 @@ lane-07  b687657  lane     signed off   +0.392    0         +0.053   0         0
 lane-08  788ecdf  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-09  b6af689  lane     routed s-o   +0.392    0         +0.053   0         n/a      670,606
 lane-10  c4d769e  lane     signed off   +0.392    0         +0.053   0         0        670,606
+lane-11  9fff052  lane     signed off   +0.392    0         +0.053   0         0        670,606
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -138,6 +139,10 @@ top-33   c4d769e  top      ECO 0 s-o    -0.275    n/a       -0.219   n/a       0
 top-33   6ffa34b  top      ECO 1 s-o    +0.038    0         -0.087   n/a       0        n/a
 top-33   6ffa34b  top      ECO 2 s-o    +0.045    0         +0.045   n/a       0        n/a
 top-33   6ffa34b  top      sign-off     +0.045    0         +0.045   n/a       0        1,122,811
+top-34   9fff052  top      global       +0.011    0         +0.013   n/a       n/a      n/a
+top-34   9fff052  top      ECO 0 s-o    -0.125    -0.349    -0.040   n/a       0        n/a
+top-34   9fff052  top      ECO 1 s-o    +0.065    0         +0.064   n/a       0        n/a
+top-34   9fff052  top      signed off   +0.065    0         +0.064   n/a       0        1,116,810
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 The probes below ran on copies of run top-33's databases ahead of the
@@ -184,6 +189,10 @@ Records:
   0.1 fF over its capacitance limit)
 * lane_gr_window.rst: runs lane-gr-1 to lane-gr-3, the lane's global-route
   window on run lane-09's databases and its cause
+* top_34_clean.rst: runs lane-11 and top-34, the release 1.1 rebuild in
+  one make signoff, both levels signed off under the release bars, flat
+  timing clean, and the view-error check's new miss on seven lane scan
+  outputs
 * release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
   top-reset-1, the capacitance pin that the ECO did not see, the lane
   view's optimism and its causes, and a balanced reset tree that was not

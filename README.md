@@ -30,34 +30,39 @@ flow rebuilt (run top-32) shows that its top's enable tree is a chain of
 about 130 buffers reaching the north lanes 94 ns after the edge, so scan
 capture at 25 MHz would fail on the `v1.0` layout.
 
-**Release 1.1 is not reached.** Its rebuild (runs lane-10 and top-33,
-commits c4d769e and 6ffa34b, runs/top_33_clean.rst) signs off the lane
-with `scan_en` timed in shift mode, also under the release bars. The top
-passes 28 of its 29 checks after three ECO rounds and fails on one pin
-0.1 fF over its capacitance limit, and the own flat timing check finds a
-reset release path into `u_lane0` 0.036 ns short. What
-1.1 changed: `scan_en` is timed in shift mode at both levels (20 ns for the
-tester), and the top builds a balanced enable tree, since timing it showed
-a chain of about 130 buffers that reached the north lanes 94 ns after the
-edge (run top-32); the top's wire RC table was written again from run
-top-32; the lane's abstract carries antenna areas; the scan check's bad
-input follows the chain as built; `make signoff` makes every folder it
-writes, runs every own check and lists each failure; the ECO splits clock
-fanout in every round.
+**Release 1.1: both levels signed off, not tagged.** One `make signoff`
+from a clean checkout of commit 9fff052, in one invocation (runs lane-11
+and top-34, runs/top_34_clean.rst), gives SIGNOFF PASS for `sampler_lane`
+(28 checks) and `sampler` (29 checks), and `signoff run --release` on
+those databases from the project folder, the locked limits compared,
+passes both (lane 30 checks, top 31). Flat timing over the four lane
+copies is clean in both modes at both corners (func slow setup +0.063 ns,
+fast hold +0.054 ns). It is not tagged `v1.1`, because the new own check
+of the lane view's error fails: seven `scan_out` pins of `u_lane0` are
+optimistic in setup by up to 0.073 ns at the slow corner, over the check's
+0.05 ns. What 1.1 changed: `scan_en` is timed in shift mode at both levels
+with a balanced enable tree at the top; the top's wire RC table was
+written again; the lane's abstract carries antenna areas; the lane's
+timing view takes its input checks at the kit's max transition with the
+derates added back (it was optimistic by up to 0.777 ns, and hid a reset
+release 0.036 ns short, runs/release_11_fixes.rst); the ECO repairs every
+capacitance pin within 5% of its limit (run top-33 had failed on one pin
+0.1 fF over); `make signoff` makes every folder it writes, runs every own
+check and lists each failure.
 
 Figures below come from runs lane-08 and top-31 (release 1.0) unless the
-row names another run.
+row names another run; runs lane-11 and top-34 are of commit 9fff052.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (30 with the release bars and the lock compared) | lane-10 |
-| Top sign-off, lane placed four times | SIGNOFF PASS | PASS in every check on top-31; top-33 FAIL on one pin 0.1 fF over its capacitance limit, 28 other checks pass (setup and hold +0.045 ns, DRC and LVS clean, 194.6 mW, IR 0.233%) | top-31, top-33 |
-| Core clock, OCV, slow corner | 9.62 ns | top setup +0.068 ns, hold +0.016 ns (fast); lane +0.392 ns, +0.053 ns | top-31, lane-10 |
-| Scan enable, shift mode | 20 ns budget in the 40 ns period | lane +13.72 ns; top +8.87 ns at `u_lane1/scan_en` (top-32 before the tree: -54.85 ns) | lane-10, top-33 |
-| Flat timing, four lane copies | clean in every mode and corner | clean on top-31 (setup +0.068 ns, hold +0.013 ns); top-33 func slow -0.036 ns (reset release into `u_lane0`) | top-31, top-33 |
-| Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.343 ns, 110.4 ps | top-31 |
-| Static IR drop share | 1.5% top, 1.5% lane | 0.21% top, 0.065% lane | top-31, lane-10 |
-| Power, simulated workload | | 194.7 mW (145.3 mW in the macros), lane 36.25 mW | top-31, lane-10 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (30 with the release bars and the lock compared) | lane-11 |
+| Top sign-off, lane placed four times | SIGNOFF PASS | SIGNOFF PASS, 29 checks (31 with the release bars and the lock compared); DRC and LVS clean | top-34 |
+| Core clock, OCV, slow corner | 9.62 ns | top setup +0.065 ns, hold +0.064 ns (fast); lane +0.392 ns, +0.053 ns | top-34, lane-11 |
+| Scan enable, shift mode | 20 ns budget in the 40 ns period | lane +13.72 ns; top +7.12 ns at `u_lane1/scan_en` (top-32 before the tree: -54.85 ns) | lane-11, top-34 |
+| Flat timing, four lane copies | clean in every mode and corner | clean (func slow setup +0.063 ns, fast hold +0.054 ns); top-33 had func slow -0.036 ns | top-34 |
+| Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.155 ns, 123.4 ps | top-34 |
+| Static IR drop share | 1.5% top, 1.5% lane | 0.150% top, 0.065% lane | top-34, lane-11 |
+| Power, simulated workload | | 194.5 mW, lane 36.25 mW | top-34, lane-11 |
 | Throughput, rotating and zooming sequence | at least 0.7 pixels per cycle | 0.753 | top bench |
 | Lane latency, no conflicts | at most 18 cycles | 18 | lane bench |
 | Lane utilisation | 52% | 51.8% | lane-10 |
@@ -69,40 +74,43 @@ row names another run.
 | Coverage, lines and branches | 90% | lane 100% and 100%, top 99.3% and 99.1% | sign-off |
 | Pre-route unit R and C | within 5% of OpenRCX | lane within 1.9%, top within 2.2% (TopMetal1 C +2.2%) | lane-10, top-33 |
 | Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-10, top-31 |
-| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 41 setup and 2 hold on top-31, 100 and 1 on top-33 | lane-10, top-31, top-33 |
+| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 26 setup and 1 hold (100 and 1 on top-33) | lane-11, top-34 |
 
 ## Closed and open
 
-Closed: sign-off of both levels at release 1.0; the lane at 1.1 with
-`scan_en` timed, under the release bars; the top's `scan_en` tree
-(+8.87 ns in shift mode); the top's wire RC table within 5%; the scan check's bad
-input; antenna areas in the lane's abstract (the top's antenna check
-passes with them on run top-33); the floorplan, four-state reset, scan
-shift and flat timing checks; the hand-off views and their check.
+Closed: sign-off of both levels at release 1.0, and again on the release
+1.1 rebuild (runs lane-11 and top-34) in one `make signoff`, under the
+release bars with the lock compared; the top's last capacitance pin (the
+ECO now repairs every pin within 5% of its capacitance limit); the reset
+release into `u_lane0`, closed by the top's repair once the lane's view
+stated its true input checks, with flat timing clean in every mode and
+corner; the top's `scan_en` tree (+7.12 ns in shift mode); the top's wire
+RC table within 5%; antenna areas in the lane's abstract; the floorplan,
+four-state reset, scan shift, RC compare and flat timing checks and their
+bad inputs; the hand-off views and their check (32 checks).
 
 Open, each in signoff/pending with its figure and run:
 
-- `top_eco_capacitance`: the top of release 1.1 (run top-33) fails
-  sign-off on `place41788/X`, 300.1 fF against 300; the ECO's own check
-  reads it under the limit, so no round touches it. Release 1.1, its
-  release runs and the tag `v1.1` wait for it.
-- `flat_timing_top33`: flat timing of run top-33 finds the reset release
-  from `u_core_reset.sync` into `u_lane0` 0.036 ns short at the slow
-  corner, which the hierarchical sign-off (lane by its Liberty view)
-  passes.
+- `view_error_outputs`: the own check of the lane view's error fails on
+  run top-34: seven `scan_out` pins of `u_lane0` are optimistic in setup
+  by 0.057 to 0.073 ns at the slow corner, over its 0.05 ns. Every input
+  group is pessimistic. The cause is not found; the view's output tables
+  serve setup and hold alike, so the inputs' derate correction cannot be
+  applied to them as it stands. Tag `v1.1` waits for this check, and a fix
+  needs another clean run.
 - `stage_margins`: the global-route window, after a third attempt at its
-  cause. At the lane the global route is as long as the routed wire, and
-  the estimate's wires from each pin to its gcell centre add 22% of net
-  capacitance (runs/lane_gr_window.rst); at the top the ECO's clock and
-  upsizing steps, the clock trunk's estimated latency and global-route
-  detours (runs/top_gr_window.rst).
-- `views_check_scan_en`: `make views-check` failed in run top-33 on the
-  old rule that shift mode holds `scan_en`; corrected, it passed 32 checks
-  on the same views by hand, not yet inside `make signoff`.
-- `rc_compare_bad`: `make rc-compare-bad` failed in run top-33 on a
-  pattern that wanted exactly 7.0%; the pattern now allows the rebuild's
-  own reading (6.4%), which matched by hand, but has not run through
-  `make signoff`.
+  cause. On run top-34 the lane has 91 and the top 26 setup and one hold
+  endpoint outside (100 and one on run top-33). At the lane the estimate's
+  wires from each pin to its gcell centre add 22% of net capacitance
+  (runs/lane_gr_window.rst); at the top the ECO's clock and upsizing
+  steps, the clock trunk's estimated latency and global-route detours
+  (runs/top_gr_window.rst).
+- The ECO rounds' frozen check fails on its clock tree item in every round
+  since run top-33, because the clock fanout split moves sinks to new
+  buffers; the whole sign-off carries no frozen table.
+- The ECO takes slew pins only over their limit, not within a margin,
+  because a swapped driver's long net can come back worse
+  (runs/release_11_fixes.rst).
 - Lane mutants 8, 90 and 92 survive; doc/verification.rst gives the
   reason for each and the bench check that bounds the window of 90 and 92.
 - The views' open points listed in doc/integration.rst.
