@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-33, ECO round 2)](runs/top_33_routed.png)
+![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-34, ECO round 1)](runs/top_34_routed.png)
 
 ![Routed lane by unit, two 1024x64 banks along its north edge with their pins facing the logic (run lane-10)](runs/lane_10_routed.png)
 
@@ -129,7 +129,7 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit c9c9889 (1,059 s on 3 cores).
+of commit 9fff052 (1,006 s on 3 cores); later commits change documents and run records only.
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
 global route alone took 69 minutes (runs/top_33_clean.rst) while other
