@@ -160,6 +160,12 @@ set control_budget(shift) 20.0
 set_input_delay {*}$core -max $control_budget($mode) [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
+# The tester runs hclk in phase with clk, so the controls are launched on
+# hclk as well. The hclk chain's enable is then timed for setup and hold
+# within hclk, where the clock-to-clock exceptions below do not reach.
+set_input_delay {*}$fabric -max $control_budget($mode) -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+
 # The flow's own mode leaves the test controls free for hold repair. Their
 # setup is not timed there, because they are constant in func and sign-off
 # times scan_en against the 40 ns period in shift, and the 3 mm run to the

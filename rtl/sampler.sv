@@ -557,10 +557,12 @@ module sampler (
   logic        acknowledge;
   logic        core_active;
   logic        core_armed;
+  logic        core_seen;
   logic [31:0] read_data;
 
   sampler_ahb_slave u_ahb_slave (
     .hclk           (hclk),
+    .hresetn        (hresetn),
     .rst_n          (ahb_rst_n),
     .hsel           (hsel),
     .haddr          (haddr),
@@ -580,6 +582,7 @@ module sampler (
     .acknowledge    (acknowledge),
     .core_active    (core_active),
     .core_armed     (core_armed),
+    .core_seen      (core_seen),
     .read_data      (read_data)
   );
 
@@ -594,6 +597,7 @@ module sampler (
     .acknowledge     (acknowledge),
     .core_active     (core_active),
     .core_armed      (core_armed),
+    .core_seen       (core_seen),
     .read_data       (read_data),
     .margin          (margin),
     .me_columns      (me_columns),

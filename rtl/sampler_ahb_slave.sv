@@ -4,6 +4,7 @@
 
 module sampler_ahb_slave (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        rst_n,
 
   // AHB-Lite slave
@@ -27,6 +28,7 @@ module sampler_ahb_slave (
   input  logic        acknowledge,
   input  logic        core_active,
   input  logic        core_armed,
+  input  logic        core_seen,
   input  logic [31:0] read_data
 );
 
@@ -38,16 +40,30 @@ module sampler_ahb_slave (
     ERROR_LAST
   } state_t;
 
+  typedef enum logic [1:0] {
+    LINK_DOWN,
+    LINK_RAISED,
+    LINK_UP
+  } link_t;
+
   localparam int unsigned RELEASE_EDGES = 8;
   localparam int unsigned COUNT_WIDTH   = $clog2(RELEASE_EDGES);
+  localparam int unsigned GUARD_EDGES   = 5;
 
   state_t                 state;
+  link_t                  link;
   logic [COUNT_WIDTH-1:0] settle_count;
   logic                   settled;
+  logic [2:0]             guard_count;
+  logic                   guarded;
+  logic                   linked;
   logic                   acknowledge_sync;
   logic                   core_active_sync;
   logic                   core_armed_sync;
+  logic                   core_seen_sync;
   logic                   start;
+  logic [9:0]             phase_address;
+  logic                   phase_write;
 
   // Synchronizers from the core side
   sampler_sync u_acknowledge_sync (
@@ -71,15 +87,23 @@ module sampler_ahb_slave (
     .q     (core_armed_sync)
   );
 
+  sampler_sync u_core_seen_sync (
+    .clk   (hclk),
+    .rst_n (rst_n),
+    .d     (core_seen),
+    .q     (core_seen_sync)
+  );
+
   assign start = hsel && htrans[1] && hready;
 
   // First transfer after an AHB reset
   // The master may start a transfer in the first cycle after hresetn rises,
   // while the synchronizer still holds this slave in reset. Such a transfer
   // is remembered for two edges, which covers the synchronizer, and answered
-  // with wait states. hreadyout and the two flags are plain registers that
-  // take the synchronized reset as data, and they settle within two edges
-  // of hresetn falling because the master drives IDLE during its reset.
+  // with wait states. hreadyout and the two flags are reset by the hresetn
+  // pin itself, so hreadyout is high from the moment it falls. Their release
+  // is not synchronized, which is safe because the master drives IDLE during
+  // its reset, so at the releasing edge each takes its reset value again.
   logic pending_first;
   logic pending_second;
   logic pending;
@@ -87,8 +111,12 @@ module sampler_ahb_slave (
 
   assign pending = pending_first || pending_second;
 
-  always_ff @(posedge hclk) begin
-    if (!rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      pending_first  <= 1'b0;
+      pending_second <= 1'b0;
+      hreadyout      <= 1'b1;
+    end else if (!rst_n) begin
       pending_first  <= start;
       pending_second <= pending_first;
       hreadyout      <= !(start || pending_first);
@@ -108,6 +136,55 @@ module sampler_ahb_slave (
     endcase
   end
 
+  // Link to the core
+  // After a reset of either side the two synchronizers can still show the
+  // other side's old levels, and the core can still act on a request that
+  // was open. The slave therefore holds active low for GUARD_EDGES edges,
+  // which outlasts the core's view of the old active (four clk edges) and of
+  // the old request, and raises it only when the core shows that it has seen
+  // active low. The core arms once it is idle and sees active high again, so
+  // an armed core seen while the link is raised is never an old level.
+  assign guarded = guard_count == 3'(GUARD_EDGES);
+  assign linked  = link == LINK_UP && core_armed_sync;
+
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
+      link        <= LINK_DOWN;
+      guard_count <= '0;
+      active      <= 1'b0;
+    end else begin
+      case (link)
+        LINK_DOWN: begin
+          if (!guarded) begin
+            guard_count <= guard_count + 1'b1;
+          end else if (core_seen_sync) begin
+            active <= 1'b1;
+            link   <= LINK_RAISED;
+          end
+        end
+
+        LINK_RAISED: begin
+          if (core_armed_sync) begin
+            link <= LINK_UP;
+          end else if (!core_seen_sync) begin
+            active      <= 1'b0;
+            guard_count <= '0;
+            link        <= LINK_DOWN;
+          end
+        end
+
+        default: begin
+          // The core disarms only in its own reset
+          if (!core_armed_sync) begin
+            active      <= 1'b0;
+            guard_count <= '0;
+            link        <= LINK_DOWN;
+          end
+        end
+      endcase
+    end
+  end
+
   // Core reset release
   // ERROR waits eight hclk edges, so that a release of rst_n by the end of
   // the address phase has reached core_active_sync. The release takes three
@@ -124,11 +201,9 @@ module sampler_ahb_slave (
       state        <= IDLE;
       settle_count <= '0;
       request      <= 1'b0;
-      active       <= 1'b0;
       hresp        <= 1'b0;
       hrdata       <= '0;
     end else begin
-      active <= 1'b1;
       case (state)
         IDLE, ERROR_LAST: begin
           hresp        <= 1'b0;
@@ -149,18 +224,25 @@ module sampler_ahb_slave (
               hresp <= 1'b1;
               state <= ERROR_FIRST;
             end
-          end else if (core_armed_sync && !acknowledge_sync) begin
+          end else if (linked && !acknowledge_sync) begin
             request <= 1'b1;
             state   <= OPEN;
           end
         end
 
         OPEN: begin
-          // A core reset cuts the transfer off
+          // A core reset withdraws the request. Before the ERROR point the
+          // transfer waits for the core again, so that one which started
+          // just after a short reset, on an old view of the core, is not
+          // answered with ERROR.
           if (!core_armed_sync) begin
             request <= 1'b0;
-            hresp   <= 1'b1;
-            state   <= ERROR_FIRST;
+            if (settled) begin
+              hresp <= 1'b1;
+              state <= ERROR_FIRST;
+            end else begin
+              state <= WAIT;
+            end
           end else if (acknowledge_sync) begin
             request <= 1'b0;
             hrdata  <= read_data;
@@ -179,14 +261,18 @@ module sampler_ahb_slave (
     end
   end
 
-  // Held transfer registers, stable while a request is open
+  // Held transfer registers
+  // The address phase is kept aside, and the registers that the core reads
+  // are loaded only as the request rises, when the core is armed and idle.
   always_ff @(posedge hclk) begin
-    if ((state == IDLE || state == ERROR_LAST) && start) begin
-      access_address <= haddr[11:2];
-      access_write   <= hwrite;
+    if (start) begin
+      phase_address <= haddr[11:2];
+      phase_write   <= hwrite;
     end
-    if (state == WAIT && !request) begin
-      access_data <= hwdata;
+    if (state == WAIT && linked && !acknowledge_sync && core_active_sync) begin
+      access_address <= phase_address;
+      access_write   <= phase_write;
+      access_data    <= hwdata;
     end
   end
 

@@ -15,6 +15,7 @@ module sampler_registers (
   output logic        acknowledge,
   output logic        core_active,
   output logic        core_armed,
+  output logic        core_seen,
   output logic [31:0] read_data,
 
   // Settings
@@ -98,9 +99,9 @@ module sampler_registers (
     .q     (ahb_active_sync)
   );
 
-  // The request synchronizer reads zero for two edges after reset, and a
-  // request held across the reset must not look new, so arming waits for
-  // the synchronizer to fill.
+  // The synchronizers read zero for two edges after reset, and a request
+  // held across the reset must not look new, so arming waits for them to
+  // fill.
   logic [1:0] fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,18 +117,32 @@ module sampler_registers (
   assign act          = state == IDLE && core_armed && request_sync && ahb_active_sync;
   assign write_access = act && access_write;
 
+  // Arming
+  // core_seen tells the slave that the core has seen its active low since
+  // the core's own reset. The core disarms whenever active is low, and arms
+  // again only when it is idle and sees active high and the request low, so
+  // neither an old request nor an access still running after an AHB reset
+  // can meet a new request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_seen  <= 1'b0;
+      core_armed <= 1'b0;
+    end else if (primed && !ahb_active_sync) begin
+      core_seen  <= 1'b1;
+      core_armed <= 1'b0;
+    end else if (primed && core_seen && !request_sync && state == IDLE) begin
+      core_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       acknowledge  <= 1'b0;
       core_active  <= 1'b0;
-      core_armed   <= 1'b0;
       diag_request <= 1'b0;
     end else begin
       core_active <= 1'b1;
-      if (primed && !request_sync) begin
-        core_armed <= 1'b1;
-      end
 
       case (state)
         IDLE: begin

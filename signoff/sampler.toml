@@ -101,6 +101,16 @@ reason = "field starts follow from the block and line counts, which restart with
 # Crossings
 # ============================================================================
 
+# hreadyout must be high while hresetn is low, and a transfer may start in
+# the first cycle after the release, before the synchronizer lets the slave
+# go, so these three flops take the pin itself.
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["*hreadyout*", "*pending_first*", "*pending_second*"]
+modes  = ["func"]
+reason = "asserted asynchronously; released unsynchronized, which is safe because the master drives IDLE during reset, so each flop takes its reset value again at the releasing edge (sampler interface, section 9.5)"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
@@ -115,13 +125,13 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["request", "ahb_active", "acknowledge", "core_active", "core_armed"]
+from   = ["request", "ahb_active", "acknowledge", "core_active", "core_armed", "core_seen"]
 reason = "four-phase request and acknowledge levels and each side's reset state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["access_address", "access_write", "access_data", "read_data"]
-reason = "held stable while a request is open, and read only after the synchronized request or acknowledge"
+reason = "loaded only as the request rises, when the core is armed and idle, held while it is open, and read only after the synchronized request or acknowledge"
 
 # ============================================================================
 # Scan
