@@ -207,6 +207,7 @@ module sampler_tb;
   string test_name;
   int    failures;
   int    reported;
+  int    reset_output_faults = 0;
 
   task automatic fail(input string message);
     failures++;
@@ -218,6 +219,8 @@ module sampler_tb;
   endtask
 
   task automatic finish_run();
+    if (reset_output_faults > 3)
+      $display("hreadyout or hresp wrong %0d times while hresetn was low", reset_output_faults);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -642,6 +645,10 @@ module sampler_tb;
   int ahb_last_waits;
   int ahb_address_waits;
   int ahb_transfers;
+  int ahb_reset_falls = 0;
+
+  always @(negedge hresetn)
+    ahb_reset_falls++;
 
   task automatic ahb_idle();
     hsel   = 1'b0;
@@ -649,13 +656,21 @@ module sampler_tb;
     hwrite = 1'b0;
   endtask
 
-  // One unpipelined transfer, abandoned when hresetn cuts it off. Signals change
-  // 0.1 ns after the hclk edge because blocking drives at the edge would race the slave.
+  // One unpipelined transfer. Signals change 0.1 ns after the hclk edge
+  // because blocking drives at the edge would race the slave. The master
+  // shares hresetn, so it drops the transfer and returns AHB_CUT as soon as
+  // hresetn falls, even for a pulse that ends between two edges.
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output int status);
     int waits;
+    int falls;
+    falls = ahb_reset_falls;
     read_data = '0;
     #0.1;
+    if (!hresetn || ahb_reset_falls != falls) begin
+      status = AHB_CUT;
+      return;
+    end
     hsel   = 1'b1;
     htrans = 2'b10;
     haddr  = address;
@@ -663,8 +678,8 @@ module sampler_tb;
     hsize  = 3'b010;
     waits = 0;
     forever begin
-      @(posedge hclk);
-      if (!hresetn) begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn || ahb_reset_falls != falls) begin
         ahb_idle();
         status = AHB_CUT;
         return;
@@ -685,8 +700,8 @@ module sampler_tb;
     hwdata = write ? write_data : 32'h0;
     waits = 0;
     forever begin
-      @(posedge hclk);
-      if (!hresetn) begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn || ahb_reset_falls != falls) begin
         status = AHB_CUT;
         return;
       end
@@ -714,6 +729,59 @@ module sampler_tb;
       fail("ERROR response without its first cycle");
     error_started <= hresetn && data_phase_selected && hready === 1'b0 && hresp === 1'b1;
   end
+
+  // AHB outputs while hresetn is low
+  // Checked 1 ps after every change, which lets the zero-delay updates of
+  // one time step settle without hiding a wrong level that lasts.
+  bit   watch_reset_outputs = 1'b0;
+  logic reset_outputs_wrong;
+
+  assign reset_outputs_wrong = watch_reset_outputs && hresetn === 1'b0 &&
+                               (hreadyout !== 1'b1 || hresp !== 1'b0);
+
+  always @(posedge reset_outputs_wrong) begin : ahb_reset_outputs
+    #0.001;
+    if (reset_outputs_wrong) begin
+      reset_output_faults++;
+      if (reset_output_faults <= 3)
+        fail($sformatf("hreadyout %b hresp %b while hresetn is low", hreadyout, hresp));
+      else
+        failures++;
+    end
+  end
+
+  // Core reset edges
+  int core_reset_falls = 0;
+  int core_reset_rises = 0;
+
+  always @(negedge rst_n)
+    core_reset_falls++;
+
+  always @(posedge rst_n)
+    core_reset_rises++;
+
+  // Phase of hclk against clk
+  localparam int PHASE_STEPS = 25;
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // Waits for an hclk edge that lags the last clk edge by step x period / 25
+  // or up to one step more. The lag grows by 0.38 ns each hclk cycle, less
+  // than a step, so 27 edges meet every step.
+  task automatic wait_phase(input int step);
+    real width;
+    real lag;
+    width = period_ns / real'(PHASE_STEPS);
+    for (int i = 0; i < PHASE_STEPS + 2; i++) begin
+      @(posedge hclk);
+      lag = $realtime - clk_rise_time;
+      if (lag >= real'(step) * width && lag < real'(step + 1) * width)
+        return;
+    end
+    fail($sformatf("no hclk edge found at phase step %0d", step));
+  endtask
 
   function automatic string status_name(input int status);
     case (status)
@@ -744,6 +812,51 @@ module sampler_tb;
     ahb_read(address, data);
     if (data !== expected)
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // Two transfers, the second a read whose address phase is driven in the
+  // data phase of the first, so it is taken at the edge that ends the first.
+  task automatic ahb_pipelined_pair(input bit first_write, input logic [11:0] first_address,
+                                    input logic [31:0] first_data, input logic [11:0] second_address,
+                                    output logic [31:0] first_read, output int first_status,
+                                    output logic [31:0] second_read, output int second_status);
+    int waits;
+    first_read = '0;
+    second_read = '0;
+    #0.1;
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = first_address;
+    hwrite = first_write;
+    hsize  = 3'b010;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hready !== 1'b1 && waits <= AHB_WAIT_LIMIT);
+
+    #0.1;
+    hwdata = first_write ? first_data : 32'h0;
+    haddr  = second_address;
+    hwrite = 1'b0;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hready !== 1'b1 && waits <= AHB_WAIT_LIMIT);
+    first_read = hrdata;
+    first_status = hready !== 1'b1 ? AHB_TIMEOUT : hresp === 1'b0 ? AHB_OKAY : AHB_ERROR;
+
+    #0.1;
+    ahb_idle();
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (hready !== 1'b1 && waits <= AHB_WAIT_LIMIT);
+    second_read = hrdata;
+    second_status = hready !== 1'b1 ? AHB_TIMEOUT : hresp === 1'b0 ? AHB_OKAY : AHB_ERROR;
+    ahb_last_waits = waits - 1;
   endtask
 
   // A transfer that starts while rst_n is low may get either answer, and after ERROR it
@@ -932,7 +1045,7 @@ module sampler_tb;
     $display("%0d pixels in %0d cycles", pixel_count, span);
   endtask
 
-  // hresetn cut into a data phase
+  // hresetn cut into a data phase, returning at the first edge after the cut
   task automatic cut_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input int cut, output int status);
     logic [31:0] unused;
@@ -945,6 +1058,8 @@ module sampler_tb;
         hresetn = 1'b0;
       end
     join
+    if (status == AHB_CUT)
+      @(posedge hclk);
   endtask
 
   // ==========================================================================
@@ -1410,6 +1525,620 @@ module sampler_tb;
     ahb_expect(REG_ID, ID_VALUE, "ID at the end");
   endtask
 
+  // ==========================================================================
+  // One-sided reset cases
+  // ==========================================================================
+
+  // Each case runs once at every phase step of hclk against clk, from a
+  // power-on reset, with no stream traffic.
+
+  function automatic string hex_list(input logic [31:0] values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, i == 0 ? "" : ", ", $sformatf("0x%08h", values[i])};
+    return text;
+  endfunction
+
+  // AHB reset while a VECTOR_DATA read waits for the vector store
+  task automatic test_ahb_reset_diag();
+    logic [11:0] address [5];
+    logic [31:0] expected [5];
+    logic [31:0] data [$];
+    logic [31:0] value;
+    int status [5];
+    int diag_status;
+    int failed;
+    int step;
+    int fall_edge;
+    int low_edges;
+    bit wrong;
+    string answers;
+    string ending;
+
+    address[0] = REG_SCRATCH;
+    address[1] = REG_ID;
+    address[2] = REG_SCRATCH;
+    address[3] = REG_MARGIN;
+    address[4] = REG_ID;
+    expected[0] = 32'hAAAA_0003;
+    expected[1] = ID_VALUE;
+    expected[2] = 32'hAAAA_0003;
+    expected[3] = 32'd2;
+    expected[4] = ID_VALUE;
+
+    // The case of the fall 3.3 ns after data-phase edge 3 and the release 0.5 ns
+    // after the second edge that follows comes first, then falls after edges
+    // 4, 5 and 2, then all four with the release after the first edge.
+    failed = 0;
+    for (int trial = 0; trial < 8 * PHASE_STEPS; trial++) begin
+      step = trial % PHASE_STEPS;
+      fall_edge = 2 + (trial / PHASE_STEPS + 1) % 4;
+      low_edges = 2 - trial / (4 * PHASE_STEPS);
+      power_on_reset();
+      wait_phase(step);
+      ahb_write(REG_SCRATCH, 32'h5C00_0003);
+      ahb_write(REG_VECTOR_INDEX, 32'h0000_0323);
+
+      fork
+        ahb_access(1'b0, REG_VECTOR_DATA, 32'h0, value, diag_status);
+        begin
+          @(posedge hclk);
+          wait_hclk(fall_edge);
+          #3.3;
+          hresetn = 1'b0;
+          wait_hclk(low_edges - 1);
+          release_ahb_reset();
+        end
+      join
+
+      // Back to back from the first cycle after the release
+      data = {};
+      wrong = 1'b0;
+      answers = "";
+      for (int i = 0; i < 5; i++) begin
+        ahb_access(i == 0, address[i], expected[i], value, status[i]);
+        if (i > 0)
+          data.push_back(value);
+        if (status[i] != AHB_OKAY)
+          answers = {answers, $sformatf(" transfer %0d %s", i + 1, status_name(status[i]))};
+        if (status[i] != AHB_OKAY || (i > 0 && value !== expected[i]))
+          wrong = 1'b1;
+      end
+      if (wrong) begin
+        failed++;
+        ending = diag_status == AHB_CUT ? "cut off" : "ended before";
+        fail($sformatf("phase step %0d, hresetn after edge %0d for %0d edges, VECTOR_DATA read %s: reads give %s%s, expected 0x%08h, 0x%08h, 0x%08h, 0x%08h, all OKAY",
+                       step, fall_edge, low_edges, ending, hex_list(data),
+                       answers, expected[1], expected[2], expected[3], expected[4]));
+      end
+    end
+    $display("%0d of %0d cases failed", failed, 8 * PHASE_STEPS);
+  endtask
+
+  // Two short AHB resets around a cut-off write and the write after it
+  task automatic test_ahb_reset_short();
+    logic [31:0] index_value;
+    logic [31:0] scratch_value;
+    logic [31:0] id_value;
+    logic [31:0] unused;
+    int status [5];
+    int failed;
+    int step;
+    int gap;
+
+    failed = 0;
+    for (int trial = 0; trial < 3 * PHASE_STEPS; trial++) begin
+      step = trial % PHASE_STEPS;
+      gap = trial / PHASE_STEPS;
+      power_on_reset();
+      wait_phase(step);
+      ahb_write(REG_SCRATCH, 32'h1111_0000);
+      ahb_write(REG_VECTOR_INDEX, 32'h0000_0123);
+      wait_hclk(gap);
+
+      // 0.7 ns pulse 1.5 ns after data-phase edge 2, and a 2 ns pulse 2 ns
+      // after the third edge that follows. The master leaves its own reset
+      // with the first pulse and offers the next write at once.
+      fork
+        begin
+          ahb_access(1'b1, REG_SCRATCH, 32'h2222_ABCD, unused, status[0]);
+          wait (hresetn === 1'b1);
+          ahb_access(1'b1, REG_VECTOR_INDEX, 32'h0000_0456, unused, status[1]);
+        end
+        begin
+          @(posedge hclk);
+          wait_hclk(2);
+          #1.5;
+          hresetn = 1'b0;
+          #0.7;
+          hresetn = 1'b1;
+          wait_hclk(4);
+          #2;
+          hresetn = 1'b0;
+          #2;
+          hresetn = 1'b1;
+        end
+      join
+
+      wait (hresetn === 1'b1);
+      ahb_access(1'b0, REG_VECTOR_INDEX, 32'h0, index_value, status[2]);
+      ahb_access(1'b0, REG_SCRATCH, 32'h0, scratch_value, status[3]);
+      ahb_access(1'b0, REG_ID, 32'h0, id_value, status[4]);
+
+      // A cut-off write leaves the old value or its own, a completed one its own
+      if (status[2] != AHB_OKAY || status[3] != AHB_OKAY || status[4] != AHB_OKAY ||
+          (index_value !== 32'h123 && index_value !== 32'h456) ||
+          (scratch_value !== 32'h1111_0000 && scratch_value !== 32'h2222_ABCD) || id_value !== ID_VALUE ||
+          (status[0] == AHB_OKAY && scratch_value !== 32'h2222_ABCD) ||
+          (status[1] == AHB_OKAY && index_value !== 32'h456)) begin
+        failed++;
+        fail($sformatf("phase step %0d, %0d idle cycles, writes %s and %s by hresetn: VECTOR_INDEX %s 0x%08h, SCRATCH %s 0x%08h, ID %s 0x%08h, expected 0x123 or 0x456, 0x11110000 or 0x2222abcd, 0x%08h",
+                       step, gap, status_name(status[0]), status_name(status[1]),
+                       status_name(status[2]), index_value, status_name(status[3]), scratch_value,
+                       status_name(status[4]), id_value, ID_VALUE));
+      end
+    end
+    $display("%0d of %0d cases failed", failed, 3 * PHASE_STEPS);
+  endtask
+
+  // A core reset one clk cycle long, shortly after a long one, cuts a transfer off
+  task automatic test_core_reset_short();
+    logic [31:0] data;
+    logic [31:0] index_value;
+    int status;
+    int index_status;
+    int failed;
+    bit write;
+    bit wrong;
+    real pulse;
+    string first;
+
+    // The read of ID with a 0.3 ns pulse comes first, then longer pulses up
+    // to 1.2 ns, then the same for a write of VECTOR_INDEX.
+    failed = 0;
+    for (int variant = 0; variant < 8; variant++) begin
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        write = variant >= 4;
+        pulse = 0.3 * real'(variant % 4 + 1);
+        power_on_reset();
+        wait_phase(step);
+
+        // rst_n low for 217 ns, rising 14 ns before the address phase ends
+        #9;
+        rst_n = 1'b0;
+        #217;
+        rst_n = 1'b1;
+        @(posedge hclk);
+
+        // rst_n falls again at data-phase edge 4 of the read of ID or the write
+        // of VECTOR_INDEX. A read of VECTOR_INDEX follows in the next address phase.
+        fork
+          ahb_pipelined_pair(write, write ? REG_VECTOR_INDEX : REG_ID, 32'h0000_0907, REG_VECTOR_INDEX,
+                             data, status, index_value, index_status);
+          begin
+            wait_hclk(5);
+            rst_n = 1'b0;
+            #(pulse);
+            rst_n = 1'b1;
+          end
+        join
+
+        // Answered ERROR, the transfer has no effect after the reset. Answered OKAY,
+        // a write may have been performed before or after it.
+        wrong = 1'b0;
+        if (status != AHB_OKAY && status != AHB_ERROR)
+          wrong = 1'b1;
+        if (!write && status == AHB_OKAY && data !== ID_VALUE)
+          wrong = 1'b1;
+        if (index_status != AHB_OKAY)
+          wrong = 1'b1;
+        if (index_value !== 32'h0 && !(write && status == AHB_OKAY && index_value === 32'h907))
+          wrong = 1'b1;
+        if (wrong) begin
+          failed++;
+          first = write ? "VECTOR_INDEX write 0x907" : $sformatf("ID read 0x%08h", data);
+          fail($sformatf("phase step %0d, %0.1f ns rst_n pulse: %s %s, then VECTOR_INDEX read %s 0x%08h after %0d wait states, expected OKAY 0x00000000",
+                         step, pulse, first,
+                         status_name(status), status_name(index_status), index_value, ahb_last_waits));
+        end
+      end
+    end
+    $display("%0d of %0d cases failed", failed, 8 * PHASE_STEPS);
+  endtask
+
+  // hreadyout and hresp from the moment hresetn falls
+  task automatic test_ahb_reset_ready();
+    logic [31:0] data;
+    int status;
+
+    // Every variable starts at 0 in this simulator, so a fall of hresetn
+    // before the first hclk edge stands for power-up with flops unset.
+    watch_reset_outputs = 1'b1;
+    hresetn = 1'b1;
+    #0.2;
+    hresetn = 1'b0;
+    #0.1;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("hresetn low before the first hclk edge: hreadyout %b hresp %b", hreadyout, hresp));
+    power_on_reset();
+    ahb_write(REG_SCRATCH, 32'h7E57_4EAD);
+
+    // hresetn falls 5, 13 and 21 ns into the data phase of a read
+    for (int cut = 5; cut <= 21; cut += 8) begin
+      fork
+        ahb_access(1'b0, REG_SCRATCH, 32'h0, data, status);
+        begin
+          @(posedge hclk);
+          #(cut);
+          hresetn = 1'b0;
+          #0.001;
+          if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("hresetn fell %0d ns into a read: hreadyout %b hresp %b", cut, hreadyout, hresp));
+          wait_hclk(2);
+          release_ahb_reset();
+        end
+      join
+      if (status != AHB_CUT)
+        fail($sformatf("read %s before hresetn fell %0d ns into it", status_name(status), cut));
+
+      // The first transfer after the release is still held and performed
+      ahb_address_waits = -1;
+      ahb_access(1'b0, REG_SCRATCH, 32'h0, data, status);
+      if (ahb_address_waits != 0 || status != AHB_OKAY || data !== 32'h7E57_4EAD)
+        fail($sformatf("first read after hresetn: address phase %0d extra cycles, %s 0x%08h, expected OKAY 0x7e574ead",
+                       ahb_address_waits, status_name(status), data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset sweep
+  // ==========================================================================
+
+  localparam int SWEEP_TRIALS   = 500;
+  localparam int SWEEP_SEQUENCE = 3;
+  localparam int SWEEP_SCRATCH  = 0;
+  localparam int SWEEP_INDEX    = 1;
+  localparam int SWEEP_MARGIN   = 2;
+  localparam int SWEEP_ID       = 3;
+  localparam int SWEEP_VECTOR   = 4;
+
+  typedef logic [31:0] value_list_t [$];
+
+  // Values that each register may hold, with the vector store as read at the start
+  value_list_t allowed [4];
+  logic [31:0] vector_at [logic [12:0]];
+  logic [12:0] index_pool [6];
+  int          core_falls_seen;
+  int          ahb_pulses_low = 0;
+  int          core_pulses_low = 0;
+  int          response_faults;
+  int          data_faults;
+  int          hangs;
+
+  function automatic logic [11:0] sweep_address(input int target);
+    case (target)
+      SWEEP_SCRATCH: return REG_SCRATCH;
+      SWEEP_INDEX:   return REG_VECTOR_INDEX;
+      SWEEP_MARGIN:  return REG_MARGIN;
+      SWEEP_ID:      return REG_ID;
+      default:       return REG_VECTOR_DATA;
+    endcase
+  endfunction
+
+  function automatic string sweep_name(input int target);
+    case (target)
+      SWEEP_SCRATCH: return "SCRATCH";
+      SWEEP_INDEX:   return "VECTOR_INDEX";
+      SWEEP_MARGIN:  return "MARGIN";
+      SWEEP_ID:      return "ID";
+      default:       return "VECTOR_DATA";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] sweep_mask(input int target);
+    case (target)
+      SWEEP_SCRATCH: return 32'hFFFF_FFFF;
+      SWEEP_INDEX:   return 32'h0000_1FFF;
+      SWEEP_MARGIN:  return 32'h0000_0007;
+      default:       return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] sweep_reset_value(input int target);
+    case (target)
+      SWEEP_MARGIN: return 32'd2;
+      SWEEP_ID:     return ID_VALUE;
+      default:      return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit listed(input value_list_t values, input logic [31:0] value);
+    foreach (values[i])
+      if (values[i] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic allow(input int target, input logic [31:0] value);
+    if (!listed(allowed[target], value))
+      allowed[target].push_back(value);
+  endtask
+
+  task automatic model_core_reset();
+    for (int target = 0; target < 4; target++)
+      allowed[target] = {sweep_reset_value(target)};
+  endtask
+
+  function automatic value_list_t vectors_allowed(input bit index_reset);
+    value_list_t indices;
+    value_list_t values;
+    indices = allowed[SWEEP_INDEX];
+    if (index_reset)
+      indices.push_back(32'h0);
+    foreach (indices[i])
+      if (vector_at.exists(indices[i][12:0]) && !listed(values, vector_at[indices[i][12:0]]))
+        values.push_back(vector_at[indices[i][12:0]]);
+    return values;
+  endfunction
+
+  // One transfer judged against the model. It accepts:
+  //  - ERROR only when rst_n was low at some time between the start of the
+  //    address phase and the response, and OKAY unless rst_n was low all that time
+  //  - after OKAY, read data that the register may hold, or its reset value
+  //    when rst_n was low meanwhile, and for VECTOR_DATA the vector at any
+  //    index that VECTOR_INDEX may hold
+  //  - an OKAY write, then exactly its value, or the reset value as well
+  //    when rst_n was low meanwhile
+  //  - a write cut off by hresetn, then the old value or its own
+  //  - a write answered ERROR, then the reset value alone
+  //  - any low pulse of rst_n, then every register at its reset value
+  // A read answered OKAY with rst_n high throughout settles the register on
+  // the value read, because a cut-off write is performed before the next
+  // transfer or never.
+  task automatic sweep_transfer(input bit write, input int target, input logic [31:0] value,
+                                output int status, output string note);
+    logic [31:0] data;
+    value_list_t expected;
+    int falls;
+    int rises;
+    bit low_at_start;
+    bit core_reset;
+    bit low_throughout;
+    string kind;
+
+    if (core_reset_falls != core_falls_seen)
+      model_core_reset();
+    falls = core_reset_falls;
+    rises = core_reset_rises;
+    low_at_start = !rst_n;
+
+    ahb_access(write, sweep_address(target), value, data, status);
+    core_reset = low_at_start || core_reset_falls != falls;
+    low_throughout = low_at_start && core_reset_rises == rises;
+    core_falls_seen = core_reset_falls;
+
+    kind = write ? "write" : "read";
+    note = {kind, " ", sweep_name(target)};
+    if (write)
+      note = {note, $sformatf(" 0x%0h", value)};
+    note = {note, " ", status_name(status)};
+    if (!write && status == AHB_OKAY)
+      note = {note, $sformatf(" 0x%0h", data)};
+    if (core_reset)
+      note = {note, " (rst_n low)"};
+
+    // Response
+    if (status == AHB_TIMEOUT) begin
+      hangs++;
+      fail($sformatf("%s %s: no response in %0d hclk cycles", kind, sweep_name(target), AHB_WAIT_LIMIT));
+    end else if (status == AHB_ERROR && !core_reset) begin
+      response_faults++;
+      fail($sformatf("%s %s: ERROR with rst_n high throughout", kind, sweep_name(target)));
+    end else if (status == AHB_OKAY && low_throughout) begin
+      response_faults++;
+      fail($sformatf("%s %s: OKAY with rst_n low throughout", kind, sweep_name(target)));
+    end
+
+    // Read data
+    if (!write && status == AHB_OKAY) begin
+      if (target == SWEEP_VECTOR) begin
+        expected = vectors_allowed(core_reset);
+      end else begin
+        expected = allowed[target];
+        if (core_reset && !listed(expected, sweep_reset_value(target)))
+          expected.push_back(sweep_reset_value(target));
+      end
+      if (!listed(expected, data)) begin
+        data_faults++;
+        fail($sformatf("read %s gives 0x%08h, allowed %s", sweep_name(target), data, hex_list(expected)));
+      end else if (!core_reset && target != SWEEP_VECTOR) begin
+        allowed[target] = {data};
+      end
+    end
+
+    // Contents after the transfer
+    if (core_reset)
+      model_core_reset();
+    if (write && target <= SWEEP_MARGIN) begin
+      if (status == AHB_OKAY && !core_reset)
+        allowed[target] = {value & sweep_mask(target)};
+      else if (status != AHB_ERROR || !core_reset)
+        allow(target, value & sweep_mask(target));
+    end
+  endtask
+
+  task automatic sweep_pulse(input bit ahb, input bit core, input real start, input real length);
+    if (!ahb && !core)
+      return;
+    #(start);
+    if (ahb) begin
+      ahb_pulses_low++;
+      hresetn = 1'b0;
+    end
+    if (core) begin
+      core_pulses_low++;
+      rst_n = 1'b0;
+    end
+    #(length);
+    if (ahb) begin
+      ahb_pulses_low--;
+      if (ahb_pulses_low == 0)
+        hresetn = 1'b1;
+    end
+    if (core) begin
+      core_pulses_low--;
+      if (core_pulses_low == 0)
+        rst_n = 1'b1;
+    end
+  endtask
+
+  function automatic string pulse_name(input bit ahb, input bit core, input real start, input real length);
+    string name;
+    name = ahb && core ? "hresetn and rst_n" : ahb ? "hresetn" : "rst_n";
+    return $sformatf("%s %0.2f ns at +%0.2f ns", name, length, start);
+  endfunction
+
+  // Random resets against register transfers in flight
+  task automatic test_reset_sweep();
+    bit          write [SWEEP_SEQUENCE];
+    int          target [SWEEP_SEQUENCE];
+    logic [31:0] value [SWEEP_SEQUENCE];
+    string       note [SWEEP_SEQUENCE + 10];
+    int          status [SWEEP_SEQUENCE + 10];
+    bit          pulse_ahb [2];
+    bit          pulse_core [2];
+    real         pulse_start [2];
+    real         pulse_length [2];
+    logic [31:0] data;
+    int          failed;
+    int          earlier_failures;
+    int          kind;
+    int          chosen;
+    int          trial_failures [4];
+    int          symptom [4];
+    int          stories;
+    int          quiet;
+    bit          told;
+    string       story;
+
+    power_on_reset();
+    watch_reset_outputs = 1'b1;
+
+    // Vector store at a few indices, which no traffic changes
+    index_pool[0] = '0;
+    for (int i = 1; i < 6; i++)
+      index_pool[i] = {1'($urandom_range(1, 0)), 12'($urandom_range(4079, 0))};
+    foreach (index_pool[i]) begin
+      ahb_write(REG_VECTOR_INDEX, {19'h0, index_pool[i]});
+      ahb_read(REG_VECTOR_DATA, data);
+      vector_at[index_pool[i]] = data;
+    end
+    ahb_write(REG_VECTOR_INDEX, 32'h0);
+    model_core_reset();
+    core_falls_seen = core_reset_falls;
+
+    failed = 0;
+    stories = 0;
+    quiet = 0;
+    for (int i = 0; i < 4; i++)
+      symptom[i] = 0;
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+
+      // Transfers and pulses
+      for (int i = 0; i < SWEEP_SEQUENCE; i++) begin
+        kind = $urandom_range(8, 0);
+        target[i] = kind < 8 ? kind / 2 : SWEEP_VECTOR;
+        write[i] = kind < 8 && kind % 2 == 1;
+        value[i] = $urandom;
+        if (target[i] == SWEEP_INDEX)
+          value[i] = {19'h0, index_pool[$urandom_range(5, 0)]};
+      end
+      for (int p = 0; p < 2; p++) begin
+        kind = $urandom_range(99, 0);
+        pulse_ahb[p] = kind < 40 || kind >= 80;
+        pulse_core[p] = kind >= 40;
+        if (p == 1 && $urandom_range(1, 0) == 0) begin
+          pulse_ahb[p] = 1'b0;
+          pulse_core[p] = 1'b0;
+        end
+        pulse_start[p] = real'($urandom_range(12000, 0)) / 100.0;
+        kind = $urandom_range(99, 0);
+        if (kind < 40)
+          pulse_length[p] = 0.2 + real'($urandom_range(130, 0)) / 100.0;
+        else if (kind < 70)
+          pulse_length[p] = 1.5 + real'($urandom_range(850, 0)) / 100.0;
+        else
+          pulse_length[p] = 10.0 + real'($urandom_range(3000, 0)) / 100.0;
+      end
+
+      earlier_failures = failures;
+      trial_failures[0] = reset_output_faults;
+      trial_failures[1] = response_faults;
+      trial_failures[2] = data_faults;
+      trial_failures[3] = hangs;
+      wait_hclk($urandom_range(3, 0));
+
+      // After a cut the master waits for hresetn and offers the next transfer at once
+      fork
+        for (int i = 0; i < SWEEP_SEQUENCE; i++) begin
+          wait (hresetn === 1'b1);
+          sweep_transfer(write[i], target[i], value[i], status[i], note[i]);
+        end
+        sweep_pulse(pulse_ahb[0], pulse_core[0], pulse_start[0], pulse_length[0]);
+        sweep_pulse(pulse_ahb[1], pulse_core[1], pulse_start[1], pulse_length[1]);
+      join
+
+      // Both resets over: two rounds of reads, then a write and its read
+      for (int round = 0; round < 2; round++)
+        for (int check = 0; check < 4; check++)
+          sweep_transfer(1'b0, check, 32'h0, status[SWEEP_SEQUENCE + 4 * round + check],
+                         note[SWEEP_SEQUENCE + 4 * round + check]);
+      chosen = $urandom_range(2, 0);
+      data = chosen == SWEEP_INDEX ? {19'h0, index_pool[$urandom_range(5, 0)]} : $urandom;
+      sweep_transfer(1'b1, chosen, data, status[SWEEP_SEQUENCE + 8], note[SWEEP_SEQUENCE + 8]);
+      sweep_transfer(1'b0, chosen, 32'h0, status[SWEEP_SEQUENCE + 9], note[SWEEP_SEQUENCE + 9]);
+      for (int i = SWEEP_SEQUENCE; i < SWEEP_SEQUENCE + 10; i++)
+        if (status[i] != AHB_OKAY)
+          fail($sformatf("trial %0d: %s after both resets ended", trial, note[i]));
+
+      // A failed trial starts the next one from a power-on reset
+      if (failures != earlier_failures) begin
+        failed++;
+        if (reset_output_faults != trial_failures[0])
+          symptom[0]++;
+        if (response_faults != trial_failures[1])
+          symptom[1]++;
+        if (data_faults != trial_failures[2])
+          symptom[2]++;
+        if (hangs != trial_failures[3])
+          symptom[3]++;
+        // Trials that fail on the reset outputs alone are told twice at most
+        if (failures - earlier_failures > reset_output_faults - trial_failures[0]) begin
+          stories++;
+          told = stories <= 12;
+        end else begin
+          quiet++;
+          told = quiet <= 2;
+        end
+        if (told) begin
+          story = "";
+          for (int i = 0; i < SWEEP_SEQUENCE; i++)
+            story = {story, i == 0 ? "" : ", ", note[i]};
+          for (int p = 0; p < 2; p++)
+            if (pulse_ahb[p] || pulse_core[p])
+              story = {story, "; ", pulse_name(pulse_ahb[p], pulse_core[p], pulse_start[p], pulse_length[p])};
+          $display("trial %0d failed: %s", trial, story);
+        end
+        power_on_reset();
+        model_core_reset();
+        core_falls_seen = core_reset_falls;
+      end
+    end
+    $display("reset_sweep: %0d of %0d trials failed, with hreadyout or hresp wrong in reset %0d, a wrong response %0d, wrong data %0d, no response %0d",
+             failed, SWEEP_TRIALS, symptom[0], symptom[1], symptom[2], symptom[3]);
+  endtask
+
   // Group g follows field g and is checked before the next one opens. Only
   // the last group names the buffer under write.
   task automatic run_groups();
@@ -1784,13 +2513,20 @@ module sampler_tb;
         cycle_limit = 600_000;
         test_core_reset();
       end
+      // The sign-off bench takes at most twelve runs, so the reset cases
+      // of the register crossing join these two.
       "ahb_reset": begin
-        cycle_limit = 600_000;
+        cycle_limit = 800_000;
         test_ahb_reset();
+        test_ahb_reset_diag();
+        test_ahb_reset_short();
+        test_ahb_reset_ready();
       end
       "handshake": begin
-        cycle_limit = 200_000;
+        cycle_limit = 600_000;
         test_handshake();
+        test_core_reset_short();
+        test_reset_sweep();
       end
       "phase": begin
         cycle_limit = 1_500_000;
@@ -1807,6 +2543,26 @@ module sampler_tb;
       "backpressure": begin
         cycle_limit = 800_000;
         test_backpressure();
+      end
+      "ahb_reset_diag": begin
+        cycle_limit = 100_000;
+        test_ahb_reset_diag();
+      end
+      "ahb_reset_short": begin
+        cycle_limit = 100_000;
+        test_ahb_reset_short();
+      end
+      "core_reset_short": begin
+        cycle_limit = 100_000;
+        test_core_reset_short();
+      end
+      "ahb_reset_ready": begin
+        cycle_limit = 20_000;
+        test_ahb_reset_ready();
+      end
+      "reset_sweep": begin
+        cycle_limit = 400_000;
+        test_reset_sweep();
       end
       default: fail({"unknown test ", test_name});
     endcase
