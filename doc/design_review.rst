@@ -455,3 +455,40 @@ severity, the fix and the run or check that covers it.
        placement and was slower into the lanes (run top-reset-1).
      - ``make view-error view-error-bad`` and flat timing of the release
        rebuild.
+   * - RR-9
+     - After a reset of one side the register crossing took an old level
+       for a new one. An AHB reset during a VECTOR_DATA read let the core
+       finish the read after the slave had raised the next request, so
+       every later transfer completed with the acknowledge and data of the
+       one before. A short AHB reset let the core write a cut-off write's
+       data to the next transfer's address, which the slave had loaded
+       while still in reset. A core reset of one ``clk`` cycle let the core
+       act on a request that the slave had already answered with ERROR.
+     - serious
+     - The two sides link up again after either reset (sampler interface,
+       section 9.3). The slave holds active low for five edges and until
+       the core reports that it has seen it low, and the core arms only
+       when idle. The address phase is kept aside and the held registers
+       load only as the request rises. A request withdrawn by a core reset
+       before the ERROR point is raised again.
+     - Top bench ahb_reset and handshake, which fail on the RTL before the
+       change (the sweep in 279 of 500 trials).
+   * - RR-10
+     - ``hreadyout`` stayed low until the next ``hclk`` edge after
+       ``hresetn`` fell, and kept its power-up value when no edge came.
+     - minor
+     - ``hreadyout`` and the two flags of a transfer offered during the
+       release are reset by the ``hresetn`` pin. Their release is not
+       synchronized, which is safe because each takes its reset value
+       again at that edge. Sign-off lists this crossing as scheme other,
+       taken on its reason.
+     - Top bench ahb_reset, continuous check while ``hresetn`` is low.
+   * - RR-11
+     - ``scan_en`` had an input delay on ``clk`` only, so its path to the
+       95 flip-flops of the ``hclk`` chain was a clock-to-clock path whose
+       hold the crossing exceptions removed, in shift mode and in the flow.
+     - minor
+     - ``scan_en`` and ``test_mode`` are launched on ``hclk`` as well, with
+       the tester's ``hclk`` in phase with ``clk`` (sampler integration
+       notes, section 2).
+     - Top sign-off, shift mode.

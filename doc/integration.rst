@@ -41,10 +41,12 @@ beats of an input field and of its reference field (the sampler interface,
 section 9.4). The output field must keep the
 phase window of the sampler interface, section 7.5, against the input field.
 
-In scan test both clocks run at 25 MHz with ``test_mode`` at 1, and
-``scan_en`` is 1 while the chains shift and 0 for the capture edge. The
-chip's test controller must change ``scan_en`` within 20 ns of a ``clk``
-edge, the budget that sign-off times in shift mode. ``test_mode`` bypasses the reset synchronizers, so the chip's test
+In scan test both clocks run at 25 MHz in phase, with ``hclk`` rising
+together with ``clk``, and ``test_mode`` at 1. ``scan_en`` is 1 while the
+chains shift and 0 for the capture edge. The chip's test controller must
+change ``scan_en`` within 20 ns of a clock edge and not before the edge,
+the budget that sign-off times in shift mode, for setup and hold, at the
+flip-flops of both clocks. ``test_mode`` bypasses the reset synchronizers, so the chip's test
 controller drives the resets directly in that mode. The block holds 44 scan
 chains of at most 800 flip-flops on ``scan_in[43:0]`` and
 ``scan_out[43:0]``. The SRAMs are not in the chains.

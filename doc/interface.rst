@@ -10,12 +10,13 @@ Sampler interface
 =============
 
 All core ports are sampled and driven on the rising edge of ``clk``. The
-register slave is on ``hclk``, which is asynchronous to ``clk``. A
-valid/ready transfer takes place in a cycle in which both are high. A
-source holds valid and its data stable from the cycle it raises valid until
-the transfer, and the sampler does the same on the pixel port. A ready may
-rise and fall without a transfer. Numbers in brackets are bit ranges, least
-significant bit 0. Signed fields are two's complement.
+register slave is on ``hclk``, which is asynchronous to ``clk`` and must not
+run faster than ``clk``. A valid/ready transfer takes place in a cycle in
+which both are high. A source holds valid and its data stable from the cycle
+it raises valid until the transfer, and the sampler does the same on the
+pixel port. A ready may rise and fall without a transfer. Numbers in
+brackets are bit ranges, least significant bit 0. Signed fields are two's
+complement.
 
 Source frame coordinates are in luma samples (x, 0 to 1919) and frame lines
 (y, 0 to 1079). Field parity p is y mod 2 and field line k is y div 2, so a
@@ -320,9 +321,11 @@ are used.
 
 A pixel falls back to intra-field interpolation when words mB and mB+1 of
 field lines kB and kB+1 are not all inside window B. The lane counts each
-pixel that falls back, and the FALLBACK register accumulates the count. The
-current-field window is not checked, so a pixel whose field A neighborhood
-lies outside window A gives an unspecified value.
+pixel that falls back, and the FALLBACK register accumulates the count.
+FALLBACK counts a pixel when its lane's result reaches the collector, before
+the pixel leaves the pixel port. The current-field window is not checked, so
+a pixel whose field A neighborhood lies outside window A gives an
+unspecified value.
 
 7 Motion estimator
 ==================
@@ -400,9 +403,11 @@ A tile whose header names the write buffer uses zero vectors for all its
 blocks, sets STATUS.zero_vectors and increments ZERO_TILES. A tile that
 names a buffer that holds no field (after a core reset, before the
 estimator has completed the fields that fill it) is treated the same way.
-The buffer is compared when the dispatcher accepts the tile's header and
-starts to fetch its vectors, which can be before the slot's previous tile
-has been released (section 3.3).
+The buffer is compared when the dispatcher takes the header from the tile
+port's two-beat buffer, after it has sent the previous tile's last footprint
+beat. It starts to fetch the tile's vectors at the same time, which can be
+before the slot's previous tile has been released (section 3.3). ZERO_TILES
+and STATUS.zero_vectors count a tile when the dispatcher takes its header.
 
 7.5 Output field phase
 ----------------------
@@ -413,10 +418,12 @@ must be fetched by the dispatcher after field n's estimation completes
 (FIELD_COUNT reaches n) and before field n+1's completes. A tile outside
 this window gets zero vectors by section 7.4.
 
-With the luma stream at input rate, the estimator completes a field about
-17 lines after the field's last active input line. The table below gives the
-resulting window in lines of the 1125-line raster, where f is the frame of
-the input raster.
+The estimator completes a field within one line (3,080 cycles) of the last
+luma beat of block row 33, when the reference stream keeps up. With the luma
+stream at input rate, the estimator completes a field about 17 lines after
+the field's last active input line. The table below gives the resulting
+window in lines of the 1125-line raster, where f is the frame of the input
+raster.
 
 ============  ===============  ========================  ===================
 Input field   Completion       First tile of the output  Last tile before
@@ -478,7 +485,9 @@ read reaches the core. A vector index above 4079 returns an unspecified value.
 (``hclk``). Both are active low, asserted asynchronously and released
 through a two-flop synchronizer in their own domain. In test mode
 (``test_mode`` = 1) the synchronizers are bypassed and the reset inputs act
-directly. Either reset may be asserted alone, at any time, in mid-traffic.
+directly. Either reset may be asserted alone, at any time and for any length
+that the reset synchronizers' flip-flops accept (the kit's minimum pulse width
+on their reset pin), in mid-traffic. No clock edge is needed for a full reset.
 
 9.2 AHB-Lite transfers
 ----------------------
@@ -499,9 +508,9 @@ The only crossing between ``hclk`` and ``clk`` is in the register slave. A
 request (``hclk`` to ``clk``) and an acknowledge (``clk`` to ``hclk``) are
 four-phase levels, both reset to 0 and each received through a two-flop
 synchronizer. The address, write flag and write data registers (on
-``hclk``) and the read data register (on ``clk``) are held stable while a
-request is open and have no reset. Each side also receives the other side's
-reset state through a synchronizer. The core acts on a request only when it
+``hclk``) are loaded as the request rises, and the read data register (on
+``clk``) as the core performs the access. They are held stable while a
+request is open and have no reset. The core acts on a request only when it
 has seen the request low since its own reset ended, and it performs each
 request exactly once.
 
@@ -510,6 +519,20 @@ performs the access and raises the acknowledge, the slave completes the AHB
 transfer and lowers the request, and the core lowers the acknowledge. The
 slave starts the next register access only when it has seen the acknowledge
 low.
+
+Each side also passes its reset state to the other through a two-flop
+synchronizer, and the two sides link up again after a reset of either one
+as follows. The slave holds its active level low during its own reset, for
+five ``hclk`` edges after the release and after it sees a core reset. The
+core disarms while it sees active low, and reports once it has seen active
+low since its own reset. The slave raises active only after that report,
+and the core arms again once it is idle and sees active high and the
+request low. The slave raises a request only while it sees the core armed.
+So after a reset of either side no request is raised, and none is acted
+on, until both sides have seen the other's handshake idle, and an access
+that the core still completes after an AHB reset is never taken for the
+next transfer's. A request that a core reset withdraws before the slave's
+ERROR point (section 9.6) is raised again once the core is armed.
 
 9.4 Core reset alone
 --------------------
@@ -528,11 +551,17 @@ Vector store               Write buffer 0 and neither buffer holds a field (the
                            contents are kept but not used, section 7.4).
 Stream ports               ``tile_tready``, ``ref_tready``, ``luma_tready`` and
                            ``addr_ready`` are low, and ``pix_valid`` is low.
-AHB slave                  Answers every register transfer with ERROR, as well
-                           as a transfer that the reset cuts off. Its own state
-                           is kept.
-After release              The stream ready outputs rise a few cycles after
-                           ``rst_n`` rises. Tile numbering restarts at 0.
+AHB slave                  Answers with ERROR every register transfer that
+                           starts while ``rst_n`` is low and every transfer in
+                           progress when it falls. A transfer in progress may
+                           instead be answered OKAY, and is then performed
+                           once, when it ends less than five ``hclk`` cycles
+                           after ``rst_n`` falls or when ``rst_n`` rises again
+                           less than six ``hclk`` cycles after the transfer
+                           started. Its own state is kept.
+After release              The stream ready outputs rise within four ``clk``
+                           cycles after ``rst_n`` rises. Tile numbering
+                           restarts at 0.
 =========================  =====================================================
 
 After a core reset the tile and address producers restart at the first tile
@@ -565,8 +594,8 @@ Transfer cut off           A register transfer in progress is performed once or
 Core domain                Keeps running. The register file keeps its values,
                            and every stream and the estimator continue unharmed.
 After release              The slave inserts wait states on the first transfer
-                           until it has seen the acknowledge low, then performs
-                           it normally.
+                           until the core has seen the reset and is idle, then
+                           performs it normally.
 =========================  =====================================================
 
 9.6 First access after a reset
@@ -582,19 +611,19 @@ the outcome of every case is given below.
    * - Access
      - Outcome
    * - Stream transfer in the first ``clk`` cycle after ``rst_n`` rises
-     - Accepted once the port's ready rises, a few cycles later. Nothing is
-       lost.
+     - Accepted once the port's ready rises. Nothing is lost.
    * - AHB transfer in the first ``hclk`` cycle after ``rst_n`` rises
      - OKAY, after wait states while the slave sees the core's reset end. A
        read returns the reset value.
-   * - AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
-     - Performed, after wait states until the slave has seen the
-       acknowledge low.
+   * - AHB transfer whose address phase is driven from the ``hclk`` cycle
+       in which ``hresetn`` rises on
+     - Performed, after wait states until the core has seen the reset and
+       is idle.
    * - AHB transfer while ``rst_n`` is low
      - ERROR, possibly after wait states.
 
-A transfer that starts while ``rst_n`` is low but within the synchronizer
-delay before its release may be answered either way. The slave holds such a
+A transfer that starts while ``rst_n`` is low but less than six ``hclk``
+cycles before its release may be answered either way. The slave holds such a
 transfer in wait states until its view of the core's reset state is
 settled, so a transfer that starts after ``rst_n`` has risen is never
 answered with ERROR.
@@ -634,7 +663,10 @@ result_valid        out    one result per pair or single, none for a release
 result_tag[4:0]     out    tag of the request
 result_pixel0       out    [29:0] {K, C, Y} of the first pixel
 result_pixel1       out    [29:0] {K, C, Y} of the second pixel
-result_fallback     out    [1:0] fallback flag of each pixel
+result_fallback     out    [1:0] fallback flag of each pixel, [0] for
+                           ``result_pixel0`` and [1] for ``result_pixel1``.
+                           A black single returns zero here and in
+                           ``result_pixel1``.
 loaded_valid        out    pulse when the last footprint beat of a slot has
                            been written to the banks
 loaded_slot         out    slot of the loaded pulse
@@ -652,7 +684,14 @@ single (kind 2) reads no bank and returns Y 64, C 512, K 0.
 From the cycle in which a request is accepted (``request_valid`` and
 ``request_ready`` high at the lane's port) to the cycle with
 ``result_valid``, at most 18 cycles pass when no load takes a bank cycle
-from it. This holds for every value of ``MULTIPLIERS``.
+from it or from a request accepted before it that is still in the lane. This
+holds for every value of ``MULTIPLIERS``.
+
+A lane takes a pair or a single no more often than once in
+max(2 x ceil(24 / ``MULTIPLIERS``), 6) cycles, so a stream of singles runs
+at half the pixel rate of a stream of pairs, and at 6 multipliers the
+product cycles, not the banks, set the rate of a stream of pairs (one pixel
+per 4.01 cycles).
 
 11 Concurrency
 ==============

@@ -324,8 +324,10 @@ row's blocks over the next row time, and the estimator scores them as they
 arrive, so the last vector is written about one block row, 16 lines, after
 the last active line. One more line is allowed for the producer's
 decimation and block assembly and the estimator's pipeline. The estimator
-therefore completes field n about 17 lines after its last active line,
-which is several lines into input field n+1.
+completes a field within one line (3,080 cycles) of the last luma beat of
+block row 33, when the reference stream keeps up. The estimator therefore
+completes field n about 17 lines after its last active line, which is
+several lines into input field n+1.
 
 In the 1125-line raster field 1 is active on lines 21 to 560 and field 2 on
 lines 584 to 1123. The window follows below.
@@ -422,9 +424,11 @@ lines and is counted in the FALLBACK register. A margin of 2 is the
 largest that the banks carry at the stated rate (sampler design review,
 DR-1). The margin covers the spread of the vectors within a tile, and the
 base covers their common part, so a pan at any speed within the
-estimator's range keeps motion compensation (SR-1). Where the vectors of
-one tile spread by more than the margin, as at the edge of a moving object,
-the blocks that differ most fall back.
+estimator's range keeps motion compensation once the estimator's vectors
+have locked onto the pan, which for fast pans on fine texture can take more
+than ten fields (SR-1). Where the vectors of one tile spread by more than
+the margin, as at the edge of a moving object, the blocks that differ most
+fall back.
 
 6.3 Moves below the rate
 ------------------------

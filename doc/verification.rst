@@ -28,10 +28,19 @@ core_reset       ``rst_n`` alone in mid-traffic, restart at a field (DR-9),
                  mode
 ahb_reset        ``hresetn`` alone in mid-traffic and during a transfer, and
                  a write and a read whose address phase ends at the first
-                 ``hclk`` edge after the release (SR-3)
+                 ``hclk`` edge after the release (SR-3), then from a
+                 power-on reset at 25 clock phases a VECTOR_DATA read cut
+                 off by ``hresetn`` with five transfers after it, a cut-off
+                 write followed by a second short reset, and ``hreadyout``
+                 and ``hresp`` watched continuously while ``hresetn`` is
+                 low (RR-9, RR-10)
 handshake        register crossing after resets of one domain (DR-4), a
                  read and a write starting one ``hclk`` cycle before and
-                 0 to 3 cycles after ``rst_n`` rises
+                 0 to 3 cycles after ``rst_n`` rises, ``rst_n`` pulses of
+                 0.3 to 1.2 ns during a held read at 25 clock phases, and
+                 500 random transfers against random pulses on either
+                 reset, checked against the outcomes of interface
+                 sections 9.4 to 9.6 (RR-9)
 phase            output phase inside and outside the window (DR-5)
 motion           estimator on 270-line reference fields (DR-6, DR-14), then
                  a pan of 8 samples per field over three fields, with tiles
