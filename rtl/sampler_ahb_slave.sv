@@ -231,6 +231,10 @@ module sampler_ahb_slave (
         end
 
         OPEN: begin
+          if (!settled) begin
+            settle_count <= settle_count + 1'b1;
+          end
+
           // A core reset withdraws the request. Before the ERROR point the
           // transfer waits for the core again, so that one which started
           // just after a short reset, on an old view of the core, is not
