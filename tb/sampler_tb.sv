@@ -642,10 +642,12 @@ module sampler_tb;
   // AHB-Lite master
   // ==========================================================================
 
-  int ahb_last_waits;
-  int ahb_address_waits;
-  int ahb_transfers;
-  int ahb_reset_falls = 0;
+  int      ahb_last_waits;
+  int      ahb_address_waits;
+  int      ahb_transfers;
+  realtime ahb_address_time;
+  realtime ahb_response_time;
+  int      ahb_reset_falls = 0;
 
   always @(negedge hresetn)
     ahb_reset_falls++;
@@ -694,6 +696,7 @@ module sampler_tb;
       end
     end
     ahb_address_waits = waits;
+    ahb_address_time = $realtime;
 
     #0.1;
     ahb_idle();
@@ -706,6 +709,7 @@ module sampler_tb;
         return;
       end
       if (hready === 1'b1) begin
+        ahb_response_time = $realtime;
         read_data = hrdata;
         status = hresp === 1'b0 ? AHB_OKAY : AHB_ERROR;
         break;
@@ -1795,13 +1799,38 @@ module sampler_tb;
   // Reset sweep
   // ==========================================================================
 
-  localparam int SWEEP_TRIALS   = 500;
+  localparam int SWEEP_TRIALS   = 1500;
   localparam int SWEEP_SEQUENCE = 3;
   localparam int SWEEP_SCRATCH  = 0;
   localparam int SWEEP_INDEX    = 1;
   localparam int SWEEP_MARGIN   = 2;
   localparam int SWEEP_ID       = 3;
   localparam int SWEEP_VECTOR   = 4;
+
+  // Core reset windows of the slave, in hclk periods
+  localparam real HCLK_NS        = 2.0 * HCLK_HALF_NS;
+  localparam real END_CYCLES     = 5.0;
+  localparam real RELEASE_CYCLES = 6.0;
+
+  // rst_n moves at any time but reaches the bench and the slave only at hclk
+  // edges, so a reset edge within 0.5 ns of a bound may count on either side.
+  // Every bound is widened by that much.
+  localparam real WINDOW_SLACK_NS = 0.5;
+
+  // Window categories of a transfer
+  localparam int WINDOW_LOW_LONG     = 0;
+  localparam int WINDOW_LOW_SHORT    = 1;
+  localparam int WINDOW_CUT_END      = 2;
+  localparam int WINDOW_CUT_RELEASE  = 3;
+  localparam int WINDOW_CUT_LONG     = 4;
+  localparam int WINDOW_AFTER        = 5;
+  localparam int WINDOW_HRESETN      = 6;
+  localparam int WINDOW_CATEGORIES   = 7;
+
+  // Bounds counted when a transfer comes within one hclk period of them
+  localparam int BOUND_RELEASE = 0;
+  localparam int BOUND_END     = 1;
+  localparam int BOUND_START   = 2;
 
   typedef logic [31:0] value_list_t [$];
 
@@ -1814,7 +1843,22 @@ module sampler_tb;
   int          core_pulses_low = 0;
   int          response_faults;
   int          data_faults;
+  int          window_faults;
   int          hangs;
+  int          sweep_offered;
+  int          window_okay [WINDOW_CATEGORIES];
+  int          window_error [WINDOW_CATEGORIES];
+  int          bound_okay [3];
+  int          bound_error [3];
+
+  real         okay_end_most;
+  real         okay_release_most;
+
+  // Reset edges of the trial in progress
+  realtime core_low_from [$];
+  realtime core_low_until [$];
+  realtime ahb_low_from [$];
+  realtime ahb_low_until [$];
 
   function automatic logic [11:0] sweep_address(input int target);
     case (target)
@@ -1968,35 +2012,177 @@ module sampler_tb;
     end
   endtask
 
-  task automatic sweep_pulse(input bit ahb, input bit core, input real start, input real length);
+  function automatic string core_pulse_list();
+    string text;
+    text = "rst_n low";
+    foreach (core_low_from[j])
+      text = {text, j == 0 ? " " : ", ", $sformatf("%0.2f to %0.2f ns", core_low_from[j], core_low_until[j])};
+    return text;
+  endfunction
+
+  // Judged once every pulse of the trial has ended. An OKAY transfer that an
+  // rst_n pulse reaches must fit one of the two windows, and ERROR needs a
+  // pulse that is still low at the address phase or later. Transfers near an
+  // hresetn pulse are counted and left to sweep_transfer.
+  task automatic judge_windows(input int trial, input string note, input int status,
+                               input realtime start, input realtime finish);
+    int      category;
+    bit      exposed;
+    bit      must_error;
+    bit      near [3];
+    realtime fall;
+    realtime rise;
+    realtime first;
+    realtime last;
+    bit      release_window;
+    bit      end_window;
+    string   reason;
+
+    if (status != AHB_OKAY && status != AHB_ERROR)
+      return;
+    if (core_low_from.size() != core_low_until.size() || ahb_low_from.size() != ahb_low_until.size()) begin
+      fail($sformatf("trial %0d: reset edges unpaired after every pulse ended", trial));
+      return;
+    end
+
+    category = -1;
+    exposed = 1'b0;
+    must_error = 1'b0;
+    foreach (near[b])
+      near[b] = 1'b0;
+    reason = "";
+    foreach (core_low_from[j]) begin
+      fall = core_low_from[j];
+      rise = core_low_until[j];
+      if (fall >= finish + WINDOW_SLACK_NS)
+        continue;
+
+      // hresetn quiet from the fall or the address phase to the rise or the response
+      first = fall < start ? fall : start;
+      last = rise > finish ? rise : finish;
+      foreach (ahb_low_from[k])
+        if (ahb_low_from[k] <= last && ahb_low_until[k] >= first)
+          category = WINDOW_HRESETN;
+      if (category == WINDOW_HRESETN)
+        break;
+
+      // Released before the address phase
+      if (rise <= start - WINDOW_SLACK_NS) begin
+        if (start - rise < RELEASE_CYCLES * HCLK_NS && category < 0)
+          category = WINDOW_AFTER;
+        if (start - rise <= HCLK_NS)
+          near[BOUND_START] = 1'b1;
+        continue;
+      end
+
+      // Low at the address phase or falling before the response
+      exposed = 1'b1;
+      release_window = rise - start < RELEASE_CYCLES * HCLK_NS + WINDOW_SLACK_NS;
+      end_window = fall > start - WINDOW_SLACK_NS && finish - fall < END_CYCLES * HCLK_NS + WINDOW_SLACK_NS;
+      if (rise - start - RELEASE_CYCLES * HCLK_NS <= HCLK_NS && RELEASE_CYCLES * HCLK_NS - (rise - start) <= HCLK_NS)
+        near[BOUND_RELEASE] = 1'b1;
+      if (fall > start - WINDOW_SLACK_NS &&
+          finish - fall - END_CYCLES * HCLK_NS <= HCLK_NS && END_CYCLES * HCLK_NS - (finish - fall) <= HCLK_NS)
+        near[BOUND_END] = 1'b1;
+      if (start - rise <= HCLK_NS && rise - start <= HCLK_NS)
+        near[BOUND_START] = 1'b1;
+
+      if (status == AHB_OKAY && !release_window && fall > start - WINDOW_SLACK_NS &&
+          finish - fall > okay_end_most * HCLK_NS)
+        okay_end_most = (finish - fall) / HCLK_NS;
+      if (status == AHB_OKAY && !end_window && rise - start > okay_release_most * HCLK_NS)
+        okay_release_most = (rise - start) / HCLK_NS;
+
+      if (!release_window && !end_window) begin
+        if (!must_error) begin
+          category = fall <= start ? WINDOW_LOW_LONG : WINDOW_CUT_LONG;
+          if (fall <= start)
+            reason = $sformatf("rst_n low at the address phase and rising %0.2f cycles after it",
+                               (rise - start) / HCLK_NS);
+          else
+            reason = $sformatf("rst_n falling %0.2f cycles before the response and rising %0.2f cycles after the address phase",
+                               (finish - fall) / HCLK_NS, (rise - start) / HCLK_NS);
+        end
+        must_error = 1'b1;
+      end else if (!must_error && (category < 0 || category == WINDOW_AFTER)) begin
+        if (fall <= start)
+          category = WINDOW_LOW_SHORT;
+        else if (end_window)
+          category = WINDOW_CUT_END;
+        else
+          category = WINDOW_CUT_RELEASE;
+      end
+    end
+
+    // Counts
+    if (category >= 0) begin
+      if (status == AHB_OKAY)
+        window_okay[category]++;
+      else
+        window_error[category]++;
+    end
+    if (category == WINDOW_HRESETN)
+      return;
+    for (int b = 0; b < 3; b++)
+      if (near[b]) begin
+        if (status == AHB_OKAY)
+          bound_okay[b]++;
+        else
+          bound_error[b]++;
+      end
+
+    // Response
+    if (status == AHB_OKAY && must_error) begin
+      window_faults++;
+      fail($sformatf("trial %0d: %s, address phase edge %0.2f ns, response edge %0.2f ns, %s: OKAY with %s",
+                     trial, note, start, finish, core_pulse_list(), reason));
+    end else if (status == AHB_ERROR && !exposed) begin
+      window_faults++;
+      fail($sformatf("trial %0d: %s, address phase edge %0.2f ns, response edge %0.2f ns, %s: ERROR with rst_n high from the address phase to the response",
+                     trial, note, start, finish, core_pulse_list()));
+    end
+  endtask
+
+  // A pulse starts at a time after one of the trial's transfers is offered
+  task automatic sweep_pulse(input bit ahb, input bit core, input int anchor, input real start, input real length);
     if (!ahb && !core)
       return;
+    wait (sweep_offered > anchor);
     #(start);
     if (ahb) begin
+      if (ahb_pulses_low == 0)
+        ahb_low_from.push_back($realtime);
       ahb_pulses_low++;
       hresetn = 1'b0;
     end
     if (core) begin
+      if (core_pulses_low == 0)
+        core_low_from.push_back($realtime);
       core_pulses_low++;
       rst_n = 1'b0;
     end
     #(length);
     if (ahb) begin
       ahb_pulses_low--;
-      if (ahb_pulses_low == 0)
+      if (ahb_pulses_low == 0) begin
+        ahb_low_until.push_back($realtime);
         hresetn = 1'b1;
+      end
     end
     if (core) begin
       core_pulses_low--;
-      if (core_pulses_low == 0)
+      if (core_pulses_low == 0) begin
+        core_low_until.push_back($realtime);
         rst_n = 1'b1;
+      end
     end
   endtask
 
-  function automatic string pulse_name(input bit ahb, input bit core, input real start, input real length);
+  function automatic string pulse_name(input bit ahb, input bit core, input int anchor, input real start,
+                                       input real length);
     string name;
     name = ahb && core ? "hresetn and rst_n" : ahb ? "hresetn" : "rst_n";
-    return $sformatf("%s %0.2f ns at +%0.2f ns", name, length, start);
+    return $sformatf("%s %0.2f ns at +%0.2f ns from transfer %0d", name, length, start, anchor);
   endfunction
 
   // Random resets against register transfers in flight
@@ -2006,8 +2192,11 @@ module sampler_tb;
     logic [31:0] value [SWEEP_SEQUENCE];
     string       note [SWEEP_SEQUENCE + 10];
     int          status [SWEEP_SEQUENCE + 10];
+    realtime     address_time [SWEEP_SEQUENCE];
+    realtime     response_time [SWEEP_SEQUENCE];
     bit          pulse_ahb [2];
     bit          pulse_core [2];
+    int          pulse_anchor [2];
     real         pulse_start [2];
     real         pulse_length [2];
     logic [31:0] data;
@@ -2015,8 +2204,8 @@ module sampler_tb;
     int          earlier_failures;
     int          kind;
     int          chosen;
-    int          trial_failures [4];
-    int          symptom [4];
+    int          trial_failures [5];
+    int          symptom [5];
     int          stories;
     int          quiet;
     bit          told;
@@ -2041,8 +2230,18 @@ module sampler_tb;
     failed = 0;
     stories = 0;
     quiet = 0;
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       symptom[i] = 0;
+    for (int c = 0; c < WINDOW_CATEGORIES; c++) begin
+      window_okay[c] = 0;
+      window_error[c] = 0;
+    end
+    for (int b = 0; b < 3; b++) begin
+      bound_okay[b] = 0;
+      bound_error[b] = 0;
+    end
+    okay_end_most = 0.0;
+    okay_release_most = 0.0;
     for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
 
       // Transfers and pulses
@@ -2054,22 +2253,26 @@ module sampler_tb;
         if (target[i] == SWEEP_INDEX)
           value[i] = {19'h0, index_pool[$urandom_range(5, 0)]};
       end
+      // A pulse starts up to 110 ns after its transfer is offered, so from
+      // before the address phase to the end of a 9-cycle transfer, and lasts
+      // up to 120 ns, which reaches past the release bound of six cycles.
       for (int p = 0; p < 2; p++) begin
         kind = $urandom_range(99, 0);
-        pulse_ahb[p] = kind < 40 || kind >= 80;
-        pulse_core[p] = kind >= 40;
+        pulse_ahb[p] = kind < 30 || kind >= 85;
+        pulse_core[p] = kind >= 30;
         if (p == 1 && $urandom_range(1, 0) == 0) begin
           pulse_ahb[p] = 1'b0;
           pulse_core[p] = 1'b0;
         end
-        pulse_start[p] = real'($urandom_range(12000, 0)) / 100.0;
+        pulse_anchor[p] = $urandom_range(SWEEP_SEQUENCE - 1, 0);
+        pulse_start[p] = real'($urandom_range(11000, 0)) / 100.0;
         kind = $urandom_range(99, 0);
-        if (kind < 40)
+        if (kind < 25)
           pulse_length[p] = 0.2 + real'($urandom_range(130, 0)) / 100.0;
-        else if (kind < 70)
+        else if (kind < 40)
           pulse_length[p] = 1.5 + real'($urandom_range(850, 0)) / 100.0;
         else
-          pulse_length[p] = 10.0 + real'($urandom_range(3000, 0)) / 100.0;
+          pulse_length[p] = 10.0 + real'($urandom_range(11000, 0)) / 100.0;
       end
 
       earlier_failures = failures;
@@ -2077,17 +2280,30 @@ module sampler_tb;
       trial_failures[1] = response_faults;
       trial_failures[2] = data_faults;
       trial_failures[3] = hangs;
+      trial_failures[4] = window_faults;
       wait_hclk($urandom_range(3, 0));
+      core_low_from.delete();
+      core_low_until.delete();
+      ahb_low_from.delete();
+      ahb_low_until.delete();
+      sweep_offered = 0;
 
       // After a cut the master waits for hresetn and offers the next transfer at once
       fork
         for (int i = 0; i < SWEEP_SEQUENCE; i++) begin
           wait (hresetn === 1'b1);
+          sweep_offered++;
           sweep_transfer(write[i], target[i], value[i], status[i], note[i]);
+          address_time[i] = ahb_address_time;
+          response_time[i] = ahb_response_time;
         end
-        sweep_pulse(pulse_ahb[0], pulse_core[0], pulse_start[0], pulse_length[0]);
-        sweep_pulse(pulse_ahb[1], pulse_core[1], pulse_start[1], pulse_length[1]);
+        sweep_pulse(pulse_ahb[0], pulse_core[0], pulse_anchor[0], pulse_start[0], pulse_length[0]);
+        sweep_pulse(pulse_ahb[1], pulse_core[1], pulse_anchor[1], pulse_start[1], pulse_length[1]);
       join
+
+      // Core reset windows
+      for (int i = 0; i < SWEEP_SEQUENCE; i++)
+        judge_windows(trial, note[i], status[i], address_time[i], response_time[i]);
 
       // Both resets over: two rounds of reads, then a write and its read
       for (int round = 0; round < 2; round++)
@@ -2113,6 +2329,8 @@ module sampler_tb;
           symptom[2]++;
         if (hangs != trial_failures[3])
           symptom[3]++;
+        if (window_faults != trial_failures[4])
+          symptom[4]++;
         // Trials that fail on the reset outputs alone are told twice at most
         if (failures - earlier_failures > reset_output_faults - trial_failures[0]) begin
           stories++;
@@ -2127,7 +2345,8 @@ module sampler_tb;
             story = {story, i == 0 ? "" : ", ", note[i]};
           for (int p = 0; p < 2; p++)
             if (pulse_ahb[p] || pulse_core[p])
-              story = {story, "; ", pulse_name(pulse_ahb[p], pulse_core[p], pulse_start[p], pulse_length[p])};
+              story = {story, "; ", pulse_name(pulse_ahb[p], pulse_core[p], pulse_anchor[p], pulse_start[p],
+                                               pulse_length[p])};
           $display("trial %0d failed: %s", trial, story);
         end
         power_on_reset();
@@ -2135,8 +2354,19 @@ module sampler_tb;
         core_falls_seen = core_reset_falls;
       end
     end
-    $display("reset_sweep: %0d of %0d trials failed, with hreadyout or hresp wrong in reset %0d, a wrong response %0d, wrong data %0d, no response %0d",
-             failed, SWEEP_TRIALS, symptom[0], symptom[1], symptom[2], symptom[3]);
+    $display("reset_sweep: %0d of %0d trials failed, with hreadyout or hresp wrong in reset %0d, a wrong response %0d, wrong data %0d, no response %0d, outside the core reset windows %0d",
+             failed, SWEEP_TRIALS, symptom[0], symptom[1], symptom[2], symptom[3], symptom[4]);
+    $display("reset_sweep windows, transfers OKAY/ERROR: low at start, release 6+ %0d/%0d, <6 %0d/%0d; cut, end <5 %0d/%0d, release <6 %0d/%0d, neither %0d/%0d; start <6 after release %0d/%0d; near hresetn, not judged %0d/%0d",
+             window_okay[WINDOW_LOW_LONG], window_error[WINDOW_LOW_LONG],
+             window_okay[WINDOW_LOW_SHORT], window_error[WINDOW_LOW_SHORT],
+             window_okay[WINDOW_CUT_END], window_error[WINDOW_CUT_END],
+             window_okay[WINDOW_CUT_RELEASE], window_error[WINDOW_CUT_RELEASE],
+             window_okay[WINDOW_CUT_LONG], window_error[WINDOW_CUT_LONG],
+             window_okay[WINDOW_AFTER], window_error[WINDOW_AFTER],
+             window_okay[WINDOW_HRESETN], window_error[WINDOW_HRESETN]);
+    $display("reset_sweep within one cycle of a bound, transfers OKAY/ERROR: release 6 after start %0d/%0d, end 5 after fall %0d/%0d, start at release %0d/%0d; OKAY at most %0.2f cycles after the fall, release at most %0.2f after the start",
+             bound_okay[BOUND_RELEASE], bound_error[BOUND_RELEASE], bound_okay[BOUND_END], bound_error[BOUND_END],
+             bound_okay[BOUND_START], bound_error[BOUND_START], okay_end_most, okay_release_most);
   endtask
 
   // Group g follows field g and is checked before the next one opens. Only
