@@ -1686,6 +1686,52 @@ module sampler_tb;
     $display("%0d of %0d cases failed", failed, 3 * PHASE_STEPS);
   endtask
 
+  // An AHB reset just after a write's request rises, with other data on
+  // hwdata at once. The core may still perform the cut-off write, and then
+  // only with its own data.
+  task automatic test_ahb_reset_data();
+    logic [31:0] scratch_value;
+    logic [31:0] unused;
+    real offsets [3] = '{5.0, 9.7, 14.0};
+    int status;
+    int read_status;
+    int failed;
+    int step;
+
+    failed = 0;
+    for (int trial = 0; trial < 3 * PHASE_STEPS; trial++) begin
+      step = trial % PHASE_STEPS;
+      power_on_reset();
+      wait_phase(step);
+      ahb_write(REG_SCRATCH, 32'h1111_0000);
+      wait_hclk(12);
+
+      // The request rises one edge after the address phase
+      fork
+        ahb_access(1'b1, REG_SCRATCH, 32'h2222_ABCD, unused, status);
+        begin
+          @(posedge hclk);
+          wait_hclk(1);
+          #(offsets[trial / PHASE_STEPS]);
+          hresetn = 1'b0;
+          hwdata = 32'h5A5A_0F0F;
+          #0.5;
+          hresetn = 1'b1;
+        end
+      join
+
+      wait_hclk(40);
+      ahb_access(1'b0, REG_SCRATCH, 32'h0, scratch_value, read_status);
+      if (read_status != AHB_OKAY ||
+          (scratch_value !== 32'h1111_0000 && scratch_value !== 32'h2222_ABCD)) begin
+        failed++;
+        fail($sformatf("phase step %0d, hresetn %.1f ns after the request edge, hwdata changed: SCRATCH %s 0x%08h, expected 0x11110000 or 0x2222abcd",
+                       step, offsets[trial / PHASE_STEPS], status_name(read_status), scratch_value));
+      end
+    end
+    $display("%0d of %0d cases failed", failed, 3 * PHASE_STEPS);
+  endtask
+
   // A core reset one clk cycle long, shortly after a long one, cuts a transfer off
   task automatic test_core_reset_short();
     logic [31:0] data;
@@ -2751,6 +2797,7 @@ module sampler_tb;
         test_ahb_reset_diag();
         test_ahb_reset_short();
         test_ahb_reset_ready();
+        test_ahb_reset_data();
       end
       "handshake": begin
         cycle_limit = 600_000;
@@ -2789,6 +2836,10 @@ module sampler_tb;
       "ahb_reset_ready": begin
         cycle_limit = 20_000;
         test_ahb_reset_ready();
+      end
+      "ahb_reset_data": begin
+        cycle_limit = 100_000;
+        test_ahb_reset_data();
       end
       "reset_sweep": begin
         cycle_limit = 400_000;
