@@ -53,11 +53,35 @@ proc build_enable_tree {port limit leaf_master upper_master} {
 
   # Root net behind the port's input buffer
   set net [[$block findBTerm $port] getNet]
-  set first [lindex [$net getITerms] 0]
-  if {[llength [$net getITerms]] != 1 || ![string match "sg13g2_buf_*" [[[$first getInst] getMaster] getName]]} {
-    error "scan_enable: $port does not drive a single input buffer"
+  set drivers [$net getITerms]
+  foreach iterm $drivers {
+    if {![string match "sg13g2_buf_*" [[[$iterm getInst] getMaster] getName]]} {
+      error "scan_enable: $port drives [[$iterm getInst] getName], not only input buffers"
+    }
   }
+  if {[llength $drivers] == 0} {
+    error "scan_enable: $port drives no input buffer"
+  }
+  set first [lindex $drivers 0]
   set root [[[$first getInst] findITerm X] getNet]
+
+  # Timed on both clocks, the port can leave placement with several
+  # buffers from the fanout repair. Their loads join the first one's.
+  foreach iterm [lrange $drivers 1 end] {
+    set inst [$iterm getInst]
+    set out [[$inst findITerm X] getNet]
+    foreach sink [$out getITerms] {
+      if {[$sink getInst] ne $inst} {
+        $sink disconnect
+        $sink connect $root
+      }
+    }
+    foreach pin [$inst getITerms] {
+      $pin disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
 
   # Old buffers out
   set leaves {}
