@@ -38,9 +38,9 @@ handshake        register crossing after resets of one domain (DR-4), a
                  read and a write starting one ``hclk`` cycle before and
                  0 to 3 cycles after ``rst_n`` rises, ``rst_n`` pulses of
                  0.3 to 1.2 ns during a held read at 25 clock phases, and
-                 500 random transfers against random pulses on either
-                 reset, checked against the outcomes of interface
-                 sections 9.4 to 9.6 (RR-9)
+                 1500 random transfers against random pulses on either
+                 reset, checked against the outcomes and the core reset
+                 windows of interface sections 9.4 to 9.6 (RR-9)
 phase            output phase inside and outside the window (DR-5)
 motion           estimator on 270-line reference fields (DR-6, DR-14), then
                  a pan of 8 samples per field over three fields, with tiles
@@ -74,6 +74,18 @@ sooner in test mode. The phase also checks the stream readies, ``pix_valid``,
 ``hreadyout`` and ``hresp`` while both resets are low, the register reset
 values, a read in the first ``hclk`` cycle after ``rst_n`` rises, the first
 write and read after ``hresetn``, and every pixel of the mixed_tiles case.
+
+The reset cases of the register crossing run at the nominal clocks, and
+the reset sweep passes as well with ``clk`` periods from 5 to 10 ns. Its
+transfers answered OKAY end at most 2.99 ``hclk`` cycles after the fall of
+``rst_n``, or see ``rst_n`` rise at most 4.23 cycles after their address
+phase. The crossing's handling of resets was not proved formally. One
+weakness is known by reasoning and is not simulated. The slave sees a core
+reset through ``core_active``, which stays low for at least three ``clk``
+cycles, and through the core's arming, which waits for the slave. With
+``hclk`` slower than about three ``clk`` periods, a transfer that waits for
+the link when a core reset of a few ``clk`` cycles comes can miss it and be
+answered OKAY, and is then performed on the reset register file.
 
 The lane bench runs latency_90 and latency_20 (DR-2 and DR-3, every
 request's latency at most 18 cycles), mixed and mixed_fast (loads against
@@ -153,17 +165,24 @@ top     3       ``diag_request`` inverted in    The core then also reads vectors
                                                 activity of the vector store and the timing
                                                 of the dispatcher's and estimator's accesses
                                                 change, and the interface leaves both free.
-top     10      register reads always beat the  Neither access writes, so both orders return
+top     11      register reads always beat the  Neither access writes, so both orders return
                 dispatcher at the vector store  the same words. Only the wait states of the
                                                 AHB read and the timing of the tile's vector
                                                 fetch change, and the interface leaves both
                                                 free.
-top     107     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a context
+top     106     lane 3's field B rounds also    Redundant. Rounds 0 and 1 of a context
                 wait for its field A data       already wait for its field A data, and that
                                                 flag stays set until the context is freed
                                                 after its last round, so the added condition
                                                 always holds where it is tested.
 ======  ======  ==============================  ============================================
+
+Top mutant 7 (the held transfer registers loaded on every edge) survived
+the draw of the register crossing change in CI, because it only matters
+when the core completes a cut-off write after an AHB reset. The ahb_reset
+run now drives other data on ``hwdata`` at the reset and catches it in 61
+of 75 cases. The draw numbers follow the RTL, so the survivors of the
+earlier draw (10 and 107) are 11 and 106 in this one.
 
 The run ``signoff run signoff/sampler_lane.toml --only bench,mutants``
 passes every lane run and both mutant bars (29 of 30 and 18 of 20 caught),

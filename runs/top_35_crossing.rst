@@ -1,0 +1,47 @@
+.. ----------------------------------------------------------------------------
+.. top_35_crossing.rst    Runs lane-12 and top-35: register crossing rebuild
+.. ----------------------------------------------------------------------------
+
+==============================================================
+Runs lane-12 and top-35: the rebuild with the mended crossing
+==============================================================
+
+1 What ran
+==========
+
+Both levels were built in an empty build folder of a fresh clone, with
+the default thread counts, first at commit 329d96d (the crossing change,
+design review RR-9 to RR-11). The lane's stages, GDS and views ran as
+``make lane-final lane-gds lane-views`` while the bench was still being
+extended, and the clone was then brought forward to each later commit.
+None of those commits touches a lane input, so each later ``make
+signoff`` found the lane's stages up to date. The starts of the top were:
+
+* ``make signoff SIGNOFF_RECORD="--record --release"`` at 1949cfb, stopped
+  after 5 minutes. Sign-off refuses to record in a release run ("CI and
+  releases compare figures with the record; write it in a run of your
+  own"), so the lane's sign-off stopped at once.
+* ``make signoff`` at 1949cfb, stopped in the top's clock tree stage after
+  48 minutes, when the reset sweep's new window check found that the
+  slave's ERROR point stopped counting once the request was raised
+  (commit 742da31).
+* ``make signoff`` at c8b8460 (bench only after 742da31), which stopped in
+  the top's detailed placement: with ``scan_en`` launched on ``hclk`` as
+  well, the fanout repair of global placement left the port driving two
+  buffers, and the enable tree builder wanted one (commit 2657988).
+* ``make signoff`` at 2657988, the run recorded here. It rebuilt the top
+  from its floorplan, because the enable tree script is read there.
+
+2 Stage wall times
+==================
+
+CI ran beside the top's global route on 3 threads::
+
+    lane 3_1_global: 147 s
+    lane 5_1_grt: 301 s
+    lane 5_2_route: 1763 s
+    signoff sampler_lane.toml: 742 s (beside the top's build)
+    top 1_synth: 83 s
+    top 3_1_global: 1337 s
+    top 3_3_place: 294 s
+    top 4_1_cts: 539 s

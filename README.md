@@ -20,6 +20,22 @@ doc/verification.rst and the review table in doc/design_review.rst.
 
 ## Status
 
+**Register crossing mended, layout rebuild in progress.** Commits 329d96d
+to 2657988 mend the register slave's crossing and one constraint (design
+review RR-9 to RR-11). After a reset of either side the two sides link up
+again before any request is raised or acted on, the held transfer
+registers load only as the request rises, a request that a short core
+reset withdraws before the ERROR point is raised again, `hreadyout` is
+high while `hresetn` is low, and `scan_en` and `test_mode` are launched on
+`hclk` as well as `clk`. The top bench's ahb_reset and handshake runs fail
+on the earlier RTL with the wrong data, the lost write and the low
+`hreadyout` of each case (its reset sweep in 279 of 500 trials) and pass on
+this one. The interface now states the core reset windows in figures. The
+layout of these commits (runs lane-12 and top-35, one `make signoff` from a
+fresh clone) was still running at this commit, so no layout of the mended
+RTL is signed off yet, and the figures below are of the earlier layouts.
+The layouts of releases 1.0 and 1.1 carry the faults RR-9 to RR-11.
+
 **Signed off: release 1.0** (tag `v1.0`, runs lane-08 and top-31, flow of
 commit 788ecdf). Both levels passed `signoff run --release` (SIGNOFF PASS,
 lane 30 checks, top 31 checks, the locked limits compared); runs/top_31_clean.rst.
@@ -78,6 +94,12 @@ row names another run; runs lane-11 and top-34 are of commit 9fff052.
 
 ## Closed and open
 
+Closed in RTL, constraints and bench, not yet in a signed-off layout: the
+register crossing's faults after one-sided resets (RR-9), `hreadyout`
+during an AHB reset (RR-10) and the hold check of `scan_en` at the `hclk`
+chain (RR-11), with the tester's `hclk` phase stated in the integration
+notes.
+
 Closed: sign-off of both levels at release 1.0, and again on the release
 1.1 rebuild (runs lane-11 and top-34) in one `make signoff`, under the
 release bars with the lock compared; the top's last capacitance pin (the
@@ -89,8 +111,20 @@ RC table within 5%; antenna areas in the lane's abstract; the floorplan,
 four-state reset, scan shift, RC compare and flat timing checks and their
 bad inputs; the hand-off views and their check (32 checks).
 
-Open, each in signoff/pending with its figure and run:
+Open, the items named in code font each a row of signoff/pending with its
+figure and run:
 
+- The layout of the mended register crossing (runs lane-12 and top-35)
+  was not finished at this commit, so it is not signed off.
+- Sign-off takes the three flip-flops that the `hresetn` pin resets
+  directly (`hreadyout` and the two flags of a transfer offered during the
+  release) under a crossing of scheme other, on its written reason, and
+  does not verify it. The bench watches `hreadyout` and `hresp` while
+  `hresetn` is low.
+- The crossing's reset handling is simulated, not proved. Found by
+  reasoning and not simulated: with `hclk` slower than about three `clk`
+  periods, a transfer waiting for the link can miss a core reset of a few
+  `clk` cycles and be answered OKAY (doc/verification.rst, section 1).
 - `view_error_outputs`: the own check of the lane view's error fails on
   run top-34: seven `scan_out` pins of `u_lane0` are optimistic in setup
   by 0.057 to 0.073 ns at the slow corner, over its 0.05 ns. Every input
@@ -105,14 +139,16 @@ Open, each in signoff/pending with its figure and run:
   (runs/lane_gr_window.rst); at the top the ECO's clock and upsizing
   steps, the clock trunk's estimated latency and global-route detours
   (runs/top_gr_window.rst).
-- The ECO rounds' frozen check fails on its clock tree item in every round
-  since run top-33, because the clock fanout split moves sinks to new
-  buffers; the whole sign-off carries no frozen table.
+- `eco_frozen_clock`: the ECO rounds' frozen check fails on its clock
+  tree item in every round since run top-33, because the clock fanout
+  split moves sinks to new buffers; the whole sign-off carries no frozen
+  table.
 - The ECO takes slew pins only over their limit, not within a margin,
   because a swapped driver's long net can come back worse
   (runs/release_11_fixes.rst).
-- Lane mutants 8, 90 and 92 survive; doc/verification.rst gives the
-  reason for each and the bench check that bounds the window of 90 and 92.
+- Lane mutants 8, 90 and 92 and top mutants 3, 11 and 106 survive;
+  doc/verification.rst gives the reason for each and the bench check that
+  bounds the window of 90 and 92.
 - The views' open points listed in doc/integration.rst.
 
 ## Building and testing
@@ -129,7 +165,8 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit 9fff052 (1,006 s on 3 cores); later commits change documents and run records only.
+of commit 2657988 (1,557 s on 3 cores, beside the top's global route);
+later commits change documents and run records only.
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
 global route alone took 69 minutes (runs/top_33_clean.rst) while other
