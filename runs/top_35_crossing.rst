@@ -45,3 +45,14 @@ CI ran beside the top's global route on 3 threads::
     top 3_1_global: 1337 s
     top 3_3_place: 294 s
     top 4_1_cts: 539 s
+    top 5_1_grt: 3853 s
+
+The top's global route ended with 35 overflows (Metal4 14, Metal5 14,
+Metal3 5, TopMetal1 2), a setup slack of +0.069 ns and a hold slack of
++0.150 ns on global-route parasitics.
+
+3 Results
+=========
+
+The top was in detailed routing when this record was written, so neither
+its layout nor its sign-off is judged here yet.
