@@ -120,6 +120,24 @@ puts "eco: steps $steps"
 set split_nets {}
 if {"fanout" in $steps} {
   source flow/sampler/clock_fanout.tcl
+
+  # The tree stage's own split can leave a twin by the name that a second
+  # split of the same buffer takes (run top-35), so such twins are renamed
+  # first.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set twin_net [$block findNet [$net getName]_twin]
+    if {$twin_net ne "NULL"} {
+      $twin_net rename [$net getName]_twin_tree
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set twin [$block findInst [[$iterm getInst] getName]_twin]
+      if {$twin ne "NULL"} {
+        $twin rename [[$iterm getInst] getName]_twin_tree
+      }
+    }
+  }
   set split_nets [split_clock_fanout 8 $antenna_cell]
 }
 
