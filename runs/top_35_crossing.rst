@@ -46,13 +46,48 @@ CI ran beside the top's global route on 3 threads::
     top 3_3_place: 294 s
     top 4_1_cts: 539 s
     top 5_1_grt: 3853 s
+    top 5_2_route: 3225 s
+    top 6_final: 107 s
 
 The top's global route ended with 35 overflows (Metal4 14, Metal5 14,
 Metal3 5, TopMetal1 2), a setup slack of +0.069 ns and a hold slack of
-+0.150 ns on global-route parasitics.
++0.150 ns on global-route parasitics. Detailed routing took twice as long
+as on run top-34 and ended with no violation.
 
-3 Results
+3 ECO
+=====
+
+The first ECO round stopped at once with "invalid command name NULL". The
+clock tree stage had already split three clock gate buffers, whose twins
+held the names that the ECO's second split of the same buffers asked for
+(commit 3284831 renames them first). The ``make signoff`` was started
+again at that commit and took up the ECO stage, after the lane's sign-off
+had run a fourth time beside it.
+
+Round 0, the routed top before the ECO, failed these sign-off checks::
+
+    setup/func/slow  -0.122 ns, 2 endpoints (u_motion.u_vectors.dispatcher_data[1])
+    hold             -0.058 ns, the SRAM A_DIN[17] of u_band (slow -0.014, typ -0.037)
+    slew             15 pins, worst 3.739 ns at output44354/A
+    capacitance      4 pins, worst 545.3 fF at hold46008/X
+    fanout           2 clock buffers at 16 loads
+    clock slew       192.1 ps (typical) at 4 pins
+    antenna          2 nets, ratios 244.7 and 225.3
+
+4 Results
 =========
 
-The top was in detailed routing when this record was written, so neither
-its layout nor its sign-off is judged here yet.
+ECO round 1 was still in its antenna repair and detailed route when this
+record was written, so the top's sign-off of run top-35 has not run. The
+lane's sign-off passed four times on the same databases (SIGNOFF PASS, 29
+checks, lock compared), with the figures of run lane-11 to the last digit
+(cell area 670,605.9 um2, 36.25 mW, IR drop 0.065%): the lane's inputs did
+not change.
+
+5 Not checked
+=============
+
+The top's sign-off, its release run, flat timing, the view error and the
+other own checks of the top were not reached. The shift-mode hold of
+``scan_en`` at the ``hclk`` chain (RR-11) is therefore not yet measured on
+a layout.

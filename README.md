@@ -31,9 +31,15 @@ high while `hresetn` is low, and `scan_en` and `test_mode` are launched on
 on the earlier RTL with the wrong data, the lost write and the low
 `hreadyout` of each case (its reset sweep in 279 of 500 trials) and pass on
 this one. The interface now states the core reset windows in figures. The
-layout of these commits (runs lane-12 and top-35, one `make signoff` from a
-fresh clone) was still running at this commit, so no layout of the mended
-RTL is signed off yet, and the figures below are of the earlier layouts.
+layout of these commits (runs lane-12 and top-35, `make signoff` in a
+fresh clone, runs/top_35_crossing.rst) was in the top's first ECO round at
+this commit: the lane passed sign-off (SIGNOFF PASS, 29 checks, the lock
+compared, the figures of run lane-11), and the top was routed with no
+violation but not yet signed off. Its rebuild also needed two flow fixes,
+the `scan_en` tree builder for a port with several input buffers (2657988)
+and the ECO's clock fanout split of a buffer that the tree stage had
+already split (3284831). No layout of the mended RTL is signed off yet,
+and the figures below are of the earlier layouts.
 The layouts of releases 1.0 and 1.1 carry the faults RR-9 to RR-11.
 
 **Signed off: release 1.0** (tag `v1.0`, runs lane-08 and top-31, flow of
@@ -114,8 +120,10 @@ bad inputs; the hand-off views and their check (32 checks).
 Open, the items named in code font each a row of signoff/pending with its
 figure and run:
 
-- The layout of the mended register crossing (runs lane-12 and top-35)
-  was not finished at this commit, so it is not signed off.
+- The top's layout of the mended register crossing (run top-35) was in
+  its ECO stage at this commit, so it is not signed off, and the
+  shift-mode hold of `scan_en` at the `hclk` chain is not yet measured on
+  a layout.
 - Sign-off takes the three flip-flops that the `hresetn` pin resets
   directly (`hreadyout` and the two flags of a transfer offered during the
   release) under a crossing of scheme other, on its written reason, and
