@@ -63,6 +63,7 @@ lane-08  788ecdf  lane     signed off   +0.392    0         +0.053   0         0
 lane-09  b6af689  lane     routed s-o   +0.392    0         +0.053   0         n/a      670,606
 lane-10  c4d769e  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-11  9fff052  lane     signed off   +0.392    0         +0.053   0         0        670,606
+lane-12  329d96d  lane     signed off   +0.392    0         +0.053   0         0        670,606
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -143,6 +144,8 @@ top-34   9fff052  top      global       +0.011    0         +0.013   n/a       n
 top-34   9fff052  top      ECO 0 s-o    -0.125    -0.349    -0.040   n/a       0        n/a
 top-34   9fff052  top      ECO 1 s-o    +0.065    0         +0.064   n/a       0        n/a
 top-34   9fff052  top      signed off   +0.065    0         +0.064   n/a       0        1,116,810
+top-35   2657988  top      global       +0.069    0         +0.150   n/a       n/a      n/a
+top-35   2657988  top      ECO 0 s-o    -0.122    n/a       -0.058   n/a       0        n/a
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 The probes below ran on copies of run top-33's databases ahead of the
@@ -193,6 +196,9 @@ Records:
   one make signoff, both levels signed off under the release bars, flat
   timing clean, and the view-error check's new miss on seven lane scan
   outputs
+* top_35_crossing.rst: runs lane-12 and top-35, the rebuild with the
+  mended register crossing, its three stopped starts and two flow fixes;
+  the lane signed off, the top routed and in its ECO when recorded
 * release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
   top-reset-1, the capacitance pin that the ECO did not see, the lane
   view's optimism and its causes, and a balanced reset tree that was not

@@ -174,7 +174,8 @@ mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
 of commit 2657988 (1,557 s on 3 cores, beside the top's global route);
-later commits change documents and run records only.
+later commits change the top's ECO script, which CI does not run,
+documents and run records.
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
 global route alone took 69 minutes (runs/top_33_clean.rst) while other
