@@ -77,8 +77,12 @@ Round 0, the routed top before the ECO, failed these sign-off checks::
 4 Results
 =========
 
-ECO round 1 was still in its antenna repair and detailed route when this
-record was written, so the top's sign-off of run top-35 has not run. The
+ECO round 1 ended at 05:10. Its sign-off checks passed slack (39 of 39
+items), electrical (19 of 19), antenna, routing, parasitics and corners,
+and failed the frozen clock tree item, now with 152 changes, because the
+renamed tree twins count as added buffers. Its clock check had not
+reported, and the top's whole sign-off of run top-35 had not started,
+when this record was written. The
 lane's sign-off passed four times on the same databases (SIGNOFF PASS, 29
 checks, lock compared), with the figures of run lane-11 to the last digit
 (cell area 670,605.9 um2, 36.25 mW, IR drop 0.065%): the lane's inputs did
@@ -87,7 +91,8 @@ not change.
 5 Not checked
 =============
 
-The top's sign-off, its release run, flat timing, the view error and the
-other own checks of the top were not reached. The shift-mode hold of
+The clock check of ECO round 1, rounds 2 and 3, the top's whole sign-off,
+its release run, flat timing, the view error and the other own checks of
+the top were not reached. The shift-mode hold of
 ``scan_en`` at the ``hclk`` chain (RR-11) is therefore not yet measured on
 a layout.

@@ -35,7 +35,8 @@ layout of these commits (runs lane-12 and top-35, `make signoff` in a
 fresh clone, runs/top_35_crossing.rst) was in the top's first ECO round at
 this commit: the lane passed sign-off (SIGNOFF PASS, 29 checks, the lock
 compared, the figures of run lane-11), and the top was routed with no
-violation but not yet signed off. Its rebuild also needed two flow fixes,
+violation, and its first ECO round passed the slack, electrical, antenna
+and routing checks, but the top's whole sign-off had not run. Its rebuild also needed two flow fixes,
 the `scan_en` tree builder for a port with several input buffers (2657988)
 and the ECO's clock fanout split of a buffer that the tree stage had
 already split (3284831). No layout of the mended RTL is signed off yet,
