@@ -10,11 +10,11 @@ Sampler interface
 =============
 
 All core ports are sampled and driven on the rising edge of ``clk``. The
-register slave is on ``hclk``, which is asynchronous to ``clk`` and must not
-run faster than ``clk``. A valid/ready transfer takes place in a cycle in
-which both are high. A source holds valid and its data stable from the cycle
-it raises valid until the transfer, and the sampler does the same on the
-pixel port. A ready may rise and fall without a transfer. Numbers in
+register slave is on ``hclk``, which is asynchronous to ``clk``, must not
+run faster than ``clk`` and must run faster than half its frequency. A
+valid/ready transfer takes place in a cycle in which both are high. A source
+holds valid and its data stable from the cycle it raises valid until the
+transfer, and the sampler does the same on the pixel port. A ready may rise and fall without a transfer. Numbers in
 brackets are bit ranges, least significant bit 0. Signed fields are two's
 complement.
 

@@ -79,13 +79,10 @@ The reset cases of the register crossing run at the nominal clocks, and
 the reset sweep passes as well with ``clk`` periods from 5 to 10 ns. Its
 transfers answered OKAY end at most 2.99 ``hclk`` cycles after the fall of
 ``rst_n``, or see ``rst_n`` rise at most 4.23 cycles after their address
-phase. The crossing's handling of resets was not proved formally. One
-weakness is known by reasoning and is not simulated. The slave sees a core
-reset through ``core_active``, which stays low for at least three ``clk``
-cycles, and through the core's arming, which waits for the slave. With
-``hclk`` slower than about three ``clk`` periods, a transfer that waits for
-the link when a core reset of a few ``clk`` cycles comes can miss it and be
-answered OKAY, and is then performed on the reset register file.
+phase. The crossing's handling of resets was not proved formally. The
+windows need an ``hclk`` cycle shorter than two ``clk`` cycles, the lower
+limit of interface section 1, because ``core_active`` stays low for only
+two to three ``clk`` cycles after ``rst_n`` rises.
 
 The lane bench runs latency_90 and latency_20 (DR-2 and DR-3, every
 request's latency at most 18 cycles), mixed and mixed_fast (loads against

@@ -130,10 +130,7 @@ figure and run:
   release) under a crossing of scheme other, on its written reason, and
   does not verify it. The bench watches `hreadyout` and `hresp` while
   `hresetn` is low.
-- The crossing's reset handling is simulated, not proved. Found by
-  reasoning and not simulated: with `hclk` slower than about three `clk`
-  periods, a transfer waiting for the link can miss a core reset of a few
-  `clk` cycles and be answered OKAY (doc/verification.rst, section 1).
+- The crossing's reset handling is simulated, not proved.
 - `view_error_outputs`: the own check of the lane view's error fails on
   run top-34: seven `scan_out` pins of `u_lane0` are optimistic in setup
   by 0.057 to 0.073 ns at the slow corner, over its 0.05 ns. Every input
