@@ -264,6 +264,14 @@ signoff-top-build:
 signoff-top:
 	$(call timed_signoff,signoff/sampler.toml,$(SIGNOFF_TOP_THREADS))
 
+# The test controls' shift-mode slack at the hclk registers, read from the
+# top's sign-off facts
+.PHONY: scan-enable-report
+scan-enable-report:
+	@status=0; $(PYTHON) scripts/scan_enable_slack.py $(BUILD)/signoff/sampler/timing \
+	  > $(BUILD)/signoff/scan_enable.txt || status=$$?; \
+	cat $(BUILD)/signoff/scan_enable.txt; exit $$status
+
 # The wall time of each sign-off run joins the stage times
 define timed_signoff
 	@start=$$(date +%s); status=0; \
@@ -281,7 +289,7 @@ endef
 OWN_CHECKS = check-floorplan check-floorplan-bad top-check-floorplan xcheck xcheck-bad \
              scan-shift scan-shift-bad rc-compare rc-compare-bad stage-margins-lane stage-margins-top \
              stage-margins-bad flat-timing flat-timing-bad view-error view-error-bad views views-check \
-             views-check-bad pictures
+             views-check-bad scan-enable-report pictures
 
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-gds lane-views
