@@ -768,11 +768,11 @@ the least that take them. Shift mode runs both clocks at 25 MHz with
 SRAMs are not in the chains.
 
 The tester changes ``scan_en`` between the last shift edge and the capture
-edge, so sign-off times it in shift mode as an input of ``clk``. It takes
-half of the 40 ns period, as every other pin does in that mode, and the
-enable tree to each scan flip-flop and clock gate, the lanes' ``scan_en``
-pins included, has the other half less the 0.29 ns setup uncertainty. Its
-hold is checked against an input delay of zero. Functional mode holds
+edge, so sign-off times it in shift mode as an input of ``clk`` and of
+``hclk``. It takes half of the 40 ns period, as every other pin does in
+that mode, and the enable tree to each scan flip-flop and clock gate, the
+lanes' ``scan_en`` pins included, has the other half less the 0.29 ns setup
+uncertainty. Its hold is checked against an input delay of zero. Functional mode holds
 ``scan_en`` and ``test_mode`` at 0, and shift mode holds ``test_mode`` at 1
 only, so the shift and the slow-speed capture paths are both timed in shift
 mode. The lane's timing views are written in the flow's own mode, where

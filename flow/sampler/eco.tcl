@@ -217,10 +217,16 @@ if {"upsize" in $steps} {
 }
 
 # The new buffers' wires are only estimated here, so hold is repaired
-# 20 ps beyond the stage margin to keep the margin at sign-off.
-set eco_setup_margin 0.02
-set eco_hold_margin  0.03
-set hold_margin [expr {$eco_hold_margin + 0.02}]
+# 20 ps beyond the stage margin to keep the margin at sign-off. A port's
+# budget counts from the register nearest the mean clock arrival, and flat
+# timing takes that mean over the lanes' registers too, which put its
+# reference 39 ps ahead of sign-off's and failed two scan_in hold paths at
+# -0.004 ns that sign-off passed at +0.035 ns (run top-35). Hold is
+# therefore repaired 40 ps further.
+set eco_setup_margin    0.02
+set eco_hold_margin     0.03
+set flat_reference_skew 0.04
+set hold_margin [expr {$eco_hold_margin + 0.02 + $flat_reference_skew}]
 
 # Buffers stay and pins keep their nets, so every changed net belongs to a
 # new, resized or moved cell. The resizer cannot build a buffer tree from
