@@ -146,7 +146,8 @@ top-34   9fff052  top      ECO 1 s-o    +0.065    0         +0.064   n/a       0
 top-34   9fff052  top      signed off   +0.065    0         +0.064   n/a       0        1,116,810
 top-35   2657988  top      global       +0.069    0         +0.150   n/a       n/a      n/a
 top-35   2657988  top      ECO 0 s-o    -0.122    n/a       -0.058   n/a       0        n/a
-top-35   3284831  top      ECO 1 s-o    pass      0         pass     n/a       0        n/a
+top-35   3284831  top      ECO 1 s-o    +0.007    0         +0.035   n/a       0        n/a
+top-35   c4c6407  top      signed off   +0.007    0         +0.035   n/a       0        1,120,298
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 The probes below ran on copies of run top-33's databases ahead of the
@@ -198,9 +199,9 @@ Records:
   timing clean, and the view-error check's new miss on seven lane scan
   outputs
 * top_35_crossing.rst: runs lane-12 and top-35, the rebuild with the
-  mended register crossing, its three stopped starts and two flow fixes;
-  the lane signed off, the top routed and its first ECO round through
-  the slack, electrical and layout checks when recorded
+  mended register crossing, its three stopped starts and two flow fixes,
+  both levels signed off, the scan enable's slack at the ``hclk`` chain,
+  and the flat timing's new hold miss at two ``scan_in`` paths
 * release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
   top-reset-1, the capacitance pin that the ECO did not see, the lane
   view's optimism and its causes, and a balanced reset tree that was not

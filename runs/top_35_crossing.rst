@@ -77,22 +77,94 @@ Round 0, the routed top before the ECO, failed these sign-off checks::
 4 Results
 =========
 
-ECO round 1 ended at 05:10. Its sign-off checks passed slack (39 of 39
-items), electrical (19 of 19), antenna, routing, parasitics and corners,
-and failed the frozen clock tree item, now with 152 changes, because the
-renamed tree twins count as added buffers. Its clock check had not
-reported, and the top's whole sign-off of run top-35 had not started,
-when this record was written. The
-lane's sign-off passed four times on the same databases (SIGNOFF PASS, 29
-checks, lock compared), with the figures of run lane-11 to the last digit
-(cell area 670,605.9 um2, 36.25 mW, IR drop 0.065%): the lane's inputs did
-not change.
+ECO round 1 took 2,487 s: 4 clock drivers and 9 drivers upsized, 91 nets
+rerouted, 22 start cells moved or removed. Its sign-off checks passed
+slack, clocks, electrical, antenna, routing, parasitics and corners, and
+failed the frozen clock tree item (152 changes, the renamed tree twins
+counted as added buffers). Rounds 2 and 3 copied it. The last
+``make signoff`` invocation, at c4c6407 (documents only after 3284831),
+then ran both whole sign-offs and the own checks::
 
-5 Not checked
+    SIGNOFF PASS sampler_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff sampler_lane.toml: 876 s
+    SIGNOFF PASS sampler: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff sampler.toml: 2939 s
+    signoff: FAILED: stage-margins-lane stage-margins-top flat-timing view-error
+
+``signoff run --release`` on the same databases, each with its own
+output folder and the lock compared, then passed both levels::
+
+    SIGNOFF PASS sampler_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sampler: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's figures are those of run lane-11 to the last digit. The top
+against run top-34 (release 1.1, the RTL before the crossing mend):
+
+====================================  ==============  ==============
+Figure                                top-34          top-35
+====================================  ==============  ==============
+setup, func slow                      +0.065 ns       +0.007 ns
+hold, func fast                       +0.064 ns       +0.035 ns
+scan_en setup, shift slow             +7.12 ns        +5.51 ns
+clock pin slew, typical               123.4 ps        118.0 ps
+cell area                             1,116,810 um2   1,120,298 um2
+synthesized cells                     47,137          47,432
+power, simulated workload             194.5 mW        194.1 mW
+static IR drop                        0.150%          0.123%
+excepted endpoints                    2,670           19,254
+====================================  ==============  ==============
+
+The excepted endpoints grew because ``scan_en`` and ``test_mode`` are now
+launched on ``hclk`` too, and that launch reaches every ``clk`` scan
+flip-flop under the clock-to-clock exceptions. The ``clk`` launch times
+those flip-flops in full.
+
+5 Scan enable at the hclk chain
+===============================
+
+``make scan-enable-report`` (commit d7ceca5, run by hand on this
+sign-off's facts) gives the shift-mode slack of the test controls at the
+116 ``hclk`` scan flip-flops, against an input delay of zero for hold::
+
+    corner             control    check  endpoints   worst ns  endpoint
+    fast_1p32V_m40C    scan_en    setup        116     14.261  u_ahb_slave.access_data[25]$_DFFE_PP_/SCE
+    fast_1p32V_m40C    scan_en    hold         116      1.763  u_ahb_slave.phase_address[3]$_DFFE_PP_/SCE
+    slow_1p08V_125C    scan_en    setup        116      7.220  u_ahb_slave.access_data[25]$_DFFE_PP_/SCE
+    slow_1p08V_125C    scan_en    hold         116      3.967  u_ahb_slave.phase_address[3]$_DFFE_PP_/SCE
+    typ_1p20V_25C      scan_en    setup        116     11.687  u_ahb_slave.access_data[25]$_DFFE_PP_/SCE
+    typ_1p20V_25C      scan_en    hold         116      2.564  u_ahb_slave.phase_address[3]$_DFFE_PP_/SCE
+    (each corner)      test_mode  held at 1 by case analysis, not timed
+
+``test_mode`` is held by case analysis in both signed-off modes, so no
+path from it is timed in either, and its setup and hold are not measured.
+
+6 Own checks
+============
+
+Every own check ran. These failed:
+
+* flat_timing: fast hold -0.004 ns in both modes, at two top scan
+  flip-flops fed from ``scan_in[38]`` and ``scan_in[32]``. Sign-off passes
+  the same paths at +0.035 ns, the top's worst hold. The port budget
+  counts from the register nearest the mean clock arrival, and in the flat
+  session that mean includes the lanes' registers, which moves the
+  reference to ``u_lane3/aligned[998]`` and 39 ps earlier. The ECO of run
+  top-36 repairs hold 40 ps further for this reason.
+* view_error: the lane view is optimistic in setup at the slow corner at
+  all 32 lane ``scan_out`` pins, by 0.071 to 0.123 ns (0.05 ns allowed),
+  against seven pins of ``u_lane0`` on run top-34. Every input group is
+  pessimistic. The cause is not found.
+* stage_margins: the lane's 91 endpoints as on run lane-11; the top's 16
+  setup endpoints (largest +0.925 ns at
+  ``u_motion.u_vectors.dispatcher_data[50]``) and no hold endpoint outside
+  the 0.3 ns window.
+
+The views (32 checks), scan shift (8 lane and 44 top chains), four-state
+reset, floorplan, RC compare and their bad inputs passed.
+
+7 Not checked
 =============
 
-The clock check of ECO round 1, rounds 2 and 3, the top's whole sign-off,
-its release run, flat timing, the view error and the other own checks of
-the top were not reached. The shift-mode hold of
-``scan_en`` at the ``hclk`` chain (RR-11) is therefore not yet measured on
-a layout.
+The frozen item of ECO round 1 fails, and the whole sign-off has no
+[frozen] table. The sign-off of scheme other on the three flip-flops that
+``hresetn`` resets directly is taken on its written reason.
