@@ -148,6 +148,9 @@ top-35   2657988  top      global       +0.069    0         +0.150   n/a       n
 top-35   2657988  top      ECO 0 s-o    -0.122    n/a       -0.058   n/a       0        n/a
 top-35   3284831  top      ECO 1 s-o    +0.007    0         +0.035   n/a       0        n/a
 top-35   c4c6407  top      signed off   +0.007    0         +0.035   n/a       0        1,120,298
+top-36   c535971  top      ECO 1 s-o    +0.043    0         +0.092   n/a       0        n/a
+top-36   c535971  top      ECO 2 s-o    +0.043    0         +0.092   n/a       0        n/a
+top-36   c535971  top      signed off   +0.043    0         +0.092   n/a       0        1,120,423
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 The probes below ran on copies of run top-33's databases ahead of the
@@ -202,6 +205,9 @@ Records:
   mended register crossing, its three stopped starts and two flow fixes,
   both levels signed off, the scan enable's slack at the ``hclk`` chain,
   and the flat timing's new hold miss at two ``scan_in`` paths
+* top_36_flat_hold.rst: run top-36, the ECO's hold margin raised by the
+  gap between flat timing's and sign-off's port reference; both levels
+  signed off and flat timing clean
 * release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
   top-reset-1, the capacitance pin that the ECO did not see, the lane
   view's optimism and its causes, and a balanced reset tree that was not

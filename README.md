@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-35, ECO round 1)](runs/top_35_routed.png)
+![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-36, ECO round 2)](runs/top_36_routed.png)
 
 ![Routed lane by unit, two 1024x64 banks along its north edge with their pins facing the logic (run lane-10)](runs/lane_10_routed.png)
 
@@ -21,58 +21,53 @@ doc/verification.rst and the review table in doc/design_review.rst.
 ## Status
 
 **Both levels signed off on the current RTL and constraints** (runs
-lane-12 and top-35, one `make signoff` whose last invocation ran at commit
-c4c6407). `sampler_lane` gives SIGNOFF PASS with 29 checks and `sampler`,
+lane-12 and top-36, one `make signoff` whose last invocation ran at commit
+c535971). `sampler_lane` gives SIGNOFF PASS with 29 checks and `sampler`,
 with the lane placed four times, SIGNOFF PASS with 30 checks.
 `signoff run --release` on the same databases, the locked limits
-compared, passes both (lane 30 checks, top 31). No RTL, constraint or flow input of those
-layouts changed up to commit d7ceca5. Commit c535971 changes the top's
-ECO hold margin, and its run (top-36) is not yet signed off.
+compared, passes both (lane 30 checks, top 31). The own checks pass but
+for the view error and the global-route window, listed below.
 
-Figures below come from runs lane-12 and top-35 unless the row names
+Figures below come from runs lane-12 and top-36 unless the row names
 another run. Run lane-12 has the figures of run lane-11 to the last digit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the release bars and the lock compared) | lane-12 |
-| Top sign-off, lane placed four times | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with the release bars and the lock compared); DRC and LVS clean | top-35 |
-| Core clock, OCV, slow corner | 9.62 ns | top setup +0.007 ns, hold +0.035 ns (fast); lane +0.392 ns, +0.053 ns | top-35, lane-12 |
-| Scan enable, shift mode | 20 ns budget in the 40 ns period, hold against an input delay of zero | lane +13.72 ns; top +5.51 ns at `u_lane2/scan_en`; at the 116 `hclk` scan flip-flops setup +7.22 ns (slow) and hold +1.76 ns (fast) | lane-11, top-35 |
-| Flat timing, four lane copies | clean in every mode and corner | func slow setup +0.007 ns; fast hold -0.004 ns at two `scan_in` paths (miss, see below) | top-35 |
-| Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.373 ns (func, slow), 118.0 ps | top-35 |
-| Static IR drop share | 1.5% top, 1.5% lane | 0.123% top, 0.065% lane | top-35, lane-12 |
-| Power, simulated workload | | 194.1 mW, lane 36.25 mW | top-35, lane-12 |
+| Top sign-off, lane placed four times | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with the release bars and the lock compared); DRC and LVS clean | top-36 |
+| Core clock, OCV, slow corner | 9.62 ns | top setup +0.043 ns, hold +0.092 ns (fast); lane +0.392 ns, +0.053 ns | top-36, lane-12 |
+| Scan enable, shift mode | 20 ns budget in the 40 ns period, hold against an input delay of zero | lane +13.72 ns; top +5.51 ns at `u_lane2/scan_en`; at the 116 `hclk` scan flip-flops setup +7.22 ns (slow) and hold +1.76 ns (fast) | lane-11, top-36 |
+| Flat timing, four lane copies | clean in every mode and corner | clean (func slow setup +0.043 ns, fast hold +0.056 ns); top-35 had fast hold -0.004 ns | top-36 |
+| Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.376 ns (func, slow), 117.9 ps | top-36 |
+| Static IR drop share | 1.5% top, 1.5% lane | 0.123% top, 0.065% lane | top-36, lane-12 |
+| Power, simulated workload | | 194.1 mW, lane 36.25 mW | top-36, lane-12 |
 | Throughput, rotating and zooming sequence | at least 0.7 pixels per cycle | 0.753 | top bench |
 | Lane latency, no conflicts | at most 18 cycles | 18 | lane bench |
 | Lane utilisation | 52% | 51.8% | lane-10 |
-| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-35 |
+| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-36 |
 | Size, lane | requirements about 16,000 cells; planned 32,000 logic cells | 27,142 logic cells as the size check counts them (buffers and ties aside), 34,249 synthesized, 39,806 placed | lane-10 |
-| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 37,941 logic cells as the size check counts them, 47,432 synthesized, 67,421 placed outside the lanes | top-35 |
-| Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted; bad input (cut chain) caught | top-35, lane-12 |
+| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 37,941 logic cells as the size check counts them, 47,432 synthesized, 67,430 placed outside the lanes | top-36 |
+| Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted; bad input (cut chain) caught | top-36, lane-12 |
 | Mutants (lane, top) | 26 of 30, 14 of 20 | 29/30, 18/20 (top 93.3% overall) | sign-off |
 | Coverage, lines and branches | 90% | lane 100% and 100%, top 99.3% and 99.1% | sign-off |
 | Pre-route unit R and C | within 5% of OpenRCX | lane within 1.9%, top within 2.2% (TopMetal1 C +2.2%) | lane-10, top-33 |
-| Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-12, top-35 |
-| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 16 setup, no hold | lane-12, top-35 |
+| Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-12, top-36 |
+| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 16 setup, no hold | lane-12, top-36 |
 
 ## Closed and open
 
 Closed: sign-off of both levels with the register crossing's reset
 handling (design review RR-9 to RR-11), `hreadyout` reset by the
 `hresetn` pin and `scan_en` timed at the `hclk` chain in shift mode for
-setup and hold; the floorplan, four-state reset, scan shift, RC compare
-and hand-off view checks (32 checks) and their bad inputs. Earlier layouts
+setup and hold; flat timing over the four lane copies in every mode and
+corner; the floorplan, four-state reset, scan shift, RC compare and
+hand-off view checks (32 checks) and their bad inputs. Earlier layouts
 (runs top-31 and top-34) were signed off on the RTL before the crossing
 mend and carry its faults.
 
 Open, the items named in code font each a row of signoff/pending with its
 figure and run:
 
-- `flat_timing_hold`: flat timing fails fast hold at -0.004 ns on two top
-  scan flip-flops fed from `scan_in[38]` and `scan_in[32]`, which sign-off
-  passes at +0.035 ns. The flat session's mean clock arrival includes the
-  lanes' registers, so its port reference lies 39 ps earlier. The ECO of
-  commit c535971 repairs hold 40 ps further (run top-36, not signed off).
 - `test_mode` is held by case analysis in both signed-off modes, so no
   path from it is timed and its setup and hold are not measured.
 - Sign-off takes the three flip-flops that the `hresetn` pin resets
@@ -83,7 +78,7 @@ figure and run:
 - The crossing's reset handling is simulated, not proved.
 - `view_error_outputs`: the own check of the lane view's error fails:
   all 32 lane `scan_out` pins are optimistic in setup at the slow corner by
-  0.071 to 0.123 ns, over its 0.05 ns. Every input group is pessimistic.
+  0.069 to 0.121 ns, over its 0.05 ns. Every input group is pessimistic.
   The cause is not found. The view's output tables serve setup and hold
   alike, so the inputs' derate correction cannot be applied to them as it
   stands.
@@ -119,9 +114,8 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit 2657988 (1,557 s on 3 cores, beside the top's global route);
-later commits change the top's ECO script, which CI does not run,
-documents and run records.
+of commit edbfc84 (1,708 s on 3 cores, beside the top's ECO); later
+commits change documents and run records.
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
 global route alone took 69 minutes (runs/top_33_clean.rst) while other
