@@ -199,9 +199,9 @@ each setup check at the kit's max transition of 2.5074 ns, writes that
 limit into the view as the input pins' ``max_transition``, so that the
 top's sign-off holds every lane input to it, takes hold at zero slew, and
 adds to each input check the difference of its slack with and without the
-derates. The outputs keep a residual optimism of up to 0.033 ns, from
-the derates on the clock-to-output paths, which the output tables do not
-carry.
+derates. On run lane-view-1 the outputs kept a residual optimism of up to
+0.033 ns, from the derates on the clock-to-output paths, which the output
+tables do not carry. The scan outputs now exceed that (section 8).
 
 7 Flow defaults for the next SG13G2 block
 =========================================
@@ -378,14 +378,14 @@ each entry, because synthesis reads them through the platform copy.
 =====================================
 
 Both levels are signed off (SIGNOFF PASS, release bars included, the
-locked limits compared) on runs lane-11 and top-34, the release 1.1
-rebuild with ``scan_en`` timed in shift mode: the top with its four lane
-copies, DRC and LVS clean, setup +0.065 ns and hold +0.064 ns, static IR
-drop 0.150% of the top's share and 0.065% of the lane's, and flat timing
-over every lane copy clean in every mode and corner (func slow setup
-+0.063 ns, fast hold +0.054 ns). The items below are open.
+locked limits compared) on runs lane-12 and top-36: the top with its four
+lane copies, DRC and LVS clean, setup +0.043 ns and hold +0.092 ns, static
+IR drop 0.123% of the top's share and 0.065% of the lane's, and flat
+timing over every lane copy clean in every mode and corner (func slow
+setup +0.043 ns, fast hold +0.056 ns). The items below are open.
 
-* The lane view's error on seven ``scan_out`` pins of ``u_lane0``, up to
-  0.073 ns optimistic in setup at the slow corner (section 6.1).
+* The lane view's error on all 32 lane ``scan_out`` pins, 0.069 to
+  0.121 ns optimistic in setup at the slow corner on run top-36
+  (section 6.1).
 * The global-route window of the stage margins, as section 7 says.
 * The views' open points of section 6.

@@ -37,7 +37,7 @@ another run. Run lane-12 has the figures of run lane-11 to the last digit.
 | Top sign-off, lane placed four times | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with the release bars and the lock compared); DRC and LVS clean | top-36 |
 | Core clock, OCV, slow corner | 9.62 ns | top setup +0.043 ns, hold +0.092 ns (fast); lane +0.392 ns, +0.053 ns | top-36, lane-12 |
 | Scan enable, shift mode | 20 ns budget in the 40 ns period, hold against an input delay of zero | lane +13.72 ns; top +5.51 ns at `u_lane2/scan_en`; at the 116 `hclk` scan flip-flops setup +7.22 ns (slow) and hold +1.76 ns (fast) | lane-11, top-36 |
-| Flat timing, four lane copies | clean in every mode and corner | clean (func slow setup +0.043 ns, fast hold +0.056 ns); top-35 had fast hold -0.004 ns | top-36 |
+| Flat timing, four lane copies | clean in every mode and corner | clean (func slow setup +0.043 ns, fast hold +0.056 ns) | top-36 |
 | Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.376 ns (func, slow), 117.9 ps | top-36 |
 | Static IR drop share | 1.5% top, 1.5% lane | 0.123% top, 0.065% lane | top-36, lane-12 |
 | Power, simulated workload | | 194.1 mW, lane 36.25 mW | top-36, lane-12 |
