@@ -136,6 +136,7 @@ up to more than the machine's 15 cores: the lane's flow runs on
 | `make pictures` | PNG of the routed top and lane by unit and the floorplan table by region, in build/pictures |
 | `make views`, `make views-check` | hand-off views of both levels in build/views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC of both modes) and their read-back check |
 | `make scan-shift`, `make xcheck` | own scan shift and four-state checks |
+| `make scan-enable-report` | shift-mode setup and hold of `scan_en` and `test_mode` at the `hclk` registers, from the top's sign-off facts |
 | `make correlation` | RC, stage-margin and flat-timing checks |
 | `make cases` | regenerates tests/cases from the model |
 
