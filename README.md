@@ -114,8 +114,8 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit edbfc84 (1,708 s on 3 cores, beside the top's ECO); later
-commits change documents and run records.
+of commit ae4c963 (1,842 s on 3 cores); later commits change documents
+only.
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
 global route alone took 69 minutes (runs/top_33_clean.rst) while other
