@@ -377,7 +377,7 @@ each entry, because synthesis reads them through the platform copy.
 8 What is signed off and what is open
 =====================================
 
-Both levels are signed off (SIGNOFF PASS, release bars included, the
+Both levels give SIGNOFF PASS (release bars included, the
 locked limits compared) on runs lane-12 and top-36: the top with its four
 lane copies, DRC and LVS clean, setup +0.043 ns and hold +0.092 ns, static
 IR drop 0.123% of the top's share and 0.065% of the lane's, and flat

@@ -20,13 +20,14 @@ doc/verification.rst and the review table in doc/design_review.rst.
 
 ## Status
 
-**Both levels signed off on the current RTL and constraints** (runs
+**The design is not signed off**, because two of its own checks fail:
+the global-route window of the stage margins and the lane timing view's
+error, both in the pending list. Both levels give SIGNOFF PASS on runs
 lane-12 and top-36, one `make signoff` whose last invocation ran at commit
-c535971). `sampler_lane` gives SIGNOFF PASS with 29 checks and `sampler`,
+c535971. `sampler_lane` gives SIGNOFF PASS with 29 checks and `sampler`,
 with the lane placed four times, SIGNOFF PASS with 30 checks.
 `signoff run --release` on the same databases, the locked limits
-compared, passes both (lane 30 checks, top 31). The own checks pass but
-for the view error and the global-route window, listed below.
+compared, passes both (lane 30 checks, top 31).
 
 Figures below come from runs lane-12 and top-36 unless the row names
 another run. Run lane-12 has the figures of run lane-11 to the last digit.
