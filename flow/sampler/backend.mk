@@ -86,8 +86,10 @@ top-signoff: $(TOP)/6_eco.gds
 
 TOP_ECO_ROUNDS ?= 3
 TOP_ECO_GROUPS  = parasitics,corners,slack,clocks,electrical,routing,antenna,frozen
+TOP_ECO_LANE    = $(LANE_LATENCY_SLOW) $(LANE_LATENCY_FAST)
 TOP_ECO_SCRIPTS = flow/sampler/eco.tcl flow/sampler/read_data.tcl flow/sampler/upsize.tcl \
-                  flow/sampler/clock_slew.tcl flow/sampler/detour.tcl $(TOP_BACKEND)
+                  flow/sampler/clock_slew.tcl flow/sampler/detour.tcl flow/sampler/lane_clock.tcl \
+                  $(TOP_BACKEND) $(TOP_ECO_LANE)
 TOP_ECO_CLEAN   = $(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
                   sys.exit(0 if all(checks.get(name, {}).get("status") == "pass" \
                   for name in ("slack", "clocks", "electrical", "routing", "antenna")) else 1)'
@@ -117,7 +119,7 @@ $(TOP)/6_final_changed.txt: | $(TOP)/6_final.odb
 
 # round, input, the input's checks
 define top_eco_round
-$(TOP)/6_$(1)_eco.sum: $(TOP)/$(2).sum top-force
+$(TOP)/6_$(1)_eco.sum: $(TOP)/$(2).sum $(TOP_ECO_LANE) top-force
 	$$(call top_stamp,$(TOP_ECO_SCRIPTS) $(TOP)/$(2).sum)
 
 $(TOP)/6_$(1)_eco.odb: $(TOP)/6_$(1)_eco.sum | $(TOP)/$(2).odb $(TOP)/$(2)_changed.txt $(3)

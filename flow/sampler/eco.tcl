@@ -93,7 +93,7 @@ puts "eco: $removed filler cells removed"
 
 global_route -start_incremental
 
-# Steps: clock fanout split, detour buffer removal, clock driver upsizing
+# Steps: lane clock balance, clock fanout split, detour buffer removal, clock driver upsizing
 # for clock pin slew, driver upsizing for slew and capacitance, then setup
 # (resizing only, since with sign-off's parasitics the resizer cannot buffer
 # a routed net) and hold. The clock tree stage's late branches can leave a
@@ -102,16 +102,36 @@ global_route -start_incremental
 # wire buffers (read_data, design) stay available by name in ECO_STEPS; on
 # run top-18 the wire buffers were legalized up to 846 um from their place.
 # Each run names its steps in the log.
-set steps {fanout detour clock_slew upsize setup hold}
+set steps {lane_clock fanout detour clock_slew upsize setup hold}
 if {[info exists ::env(ECO_STEPS)]} {
   set steps $::env(ECO_STEPS)
 }
 foreach step $steps {
-  if {$step ni {fanout read_data design detour clock_slew upsize setup hold}} {
+  if {$step ni {lane_clock fanout read_data design detour clock_slew upsize setup hold}} {
     error "eco: unknown step '$step'"
   }
 }
 puts "eco: steps $steps"
+
+# ============================================================================
+# Lane clock balance
+# ============================================================================
+
+# Each lane branch's buffer is sized while every net still has sign-off's
+# parasitics (flow/sampler/lane_clock.tcl). A branch within 20 ps of the
+# top's mean at the slow corner is left as it is.
+source flow/kit/cells.tcl
+set lane_clock_buffers {}
+foreach {cell reason} $kit_clock_cells {
+  if {[string match sg13g2_buf_* $cell]} {
+    lappend lane_clock_buffers $cell
+  }
+}
+if {"lane_clock" in $steps} {
+  source flow/sampler/lane_clock.tcl
+  set trims [balance_lane_clocks 0.02 $lane_clock_buffers $reports/${eco_out}_lane_clock.rpt]
+  puts "eco: [llength $trims] lane clock branch buffers placed or resized"
+}
 
 # ============================================================================
 # Clock fanout
@@ -217,12 +237,11 @@ if {"upsize" in $steps} {
 }
 
 # The new buffers' wires are only estimated here, so hold is repaired
-# 20 ps beyond the stage margin to keep the margin at sign-off. A port's
-# budget counts from the register nearest the mean clock arrival, and flat
-# timing takes that mean over the lanes' registers too, which put its
-# reference 39 ps ahead of sign-off's and failed two scan_in hold paths at
-# -0.004 ns that sign-off passed at +0.035 ns (run top-35). Hold is
-# therefore repaired 40 ps further.
+# 20 ps beyond the stage margin to keep the margin at sign-off. Flat timing
+# takes the port reference over the lanes' registers too, and the lane
+# clock balance leaves each branch up to a buffer step from the top's
+# mean, so hold is repaired 40 ps further. Without the balance, that gap
+# failed two scan_in hold paths in flat timing at -0.004 ns (run top-35).
 set eco_setup_margin    0.02
 set eco_hold_margin     0.03
 set flat_reference_skew 0.04

@@ -19,10 +19,13 @@ LANE_SDC        ?= constraints/sampler_lane.sdc
 LANE_LEF        ?= $(TOP_BUILD)/lane/sampler_lane.lef
 LANE_LIB_SLOW   ?= $(TOP_BUILD)/lane/sampler_lane_slow.lib
 LANE_LIB_FAST   ?= $(TOP_BUILD)/lane/sampler_lane_fast.lib
+LANE_LATENCY_SLOW ?= $(LANE)/views/sampler_lane_slow_latency.txt
+LANE_LATENCY_FAST ?= $(LANE)/views/sampler_lane_fast_latency.txt
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(TOP) TOP_BUILD=$(TOP_BUILD) \
           TOP_SDC=$(abspath $(TOP_SDC)) LANE_LEF=$(abspath $(LANE_LEF)) \
           LANE_LIB_SLOW=$(abspath $(LANE_LIB_SLOW)) LANE_LIB_FAST=$(abspath $(LANE_LIB_FAST)) \
+          LANE_LATENCY_SLOW=$(abspath $(LANE_LATENCY_SLOW)) LANE_LATENCY_FAST=$(abspath $(LANE_LATENCY_FAST)) \
           TMPDIR=/tmp
 
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS)

@@ -78,8 +78,15 @@ $(LANE_VIEWS)/sampler_lane_%.lib: $(LANE)/6_final.odb flow/sampler_lane/views.tc
 	FLOW_DIR=$(LANE) VIEW_CORNER=$* $(OPENROAD) flow/sampler_lane/views.tcl > $(LANE)/logs/views_$*.log 2>&1 || \
 	  { tail -20 $(LANE)/logs/views_$*.log; exit 1; }
 
+# The lanes' mean register latency against clk slew, which the top's ECO
+# balances with the top's own registers
+$(LANE_VIEWS)/sampler_lane_%_latency.txt: $(LANE_VIEWS)/sampler_lane_%.lib flow/sampler_lane/clock_latency.tcl
+	FLOW_DIR=$(LANE) VIEW_CORNER=$* $(OPENROAD) flow/sampler_lane/clock_latency.tcl > $(LANE)/logs/clock_latency_$*.log 2>&1 || \
+	  { tail -20 $(LANE)/logs/clock_latency_$*.log; exit 1; }
+
 lane-views: $(LANE_VIEWS)/sampler_lane.lef $(LANE_VIEWS)/sampler_lane_slow.lib \
-            $(LANE_VIEWS)/sampler_lane_typ.lib $(LANE_VIEWS)/sampler_lane_fast.lib
+            $(LANE_VIEWS)/sampler_lane_typ.lib $(LANE_VIEWS)/sampler_lane_fast.lib \
+            $(LANE_VIEWS)/sampler_lane_slow_latency.txt $(LANE_VIEWS)/sampler_lane_fast_latency.txt
 
 # ============================================================================
 # ECO and sign-off
