@@ -201,7 +201,22 @@ top's sign-off holds every lane input to it, takes hold at zero slew, and
 adds to each input check the difference of its slack with and without the
 derates. On run lane-view-1 the outputs kept a residual optimism of up to
 0.033 ns, from the derates on the clock-to-output paths, which the output
-tables do not carry. The scan outputs now exceed that (section 8).
+tables do not carry.
+
+A lane output whose path ends at a top port (the ``scan_out`` pins) is
+also timed against the port's reference, the register nearest the mean
+clock arrival. The top's sign-off takes that mean over the top's own
+registers, and flat timing over the lanes' registers too, so the error
+there grows by the gap between the two means, about 0.7 times the lead
+of the lanes' registers over the top's. The top's ECO sizes a buffer at
+the root of each lane branch to close that lead, from the lanes' mean
+register latency at their clock pin's slew, which ``make lane-views``
+writes beside the lane's timing views (sampler_lane_slow_latency.txt and
+sampler_lane_fast_latency.txt). A top that places the lane must balance
+it the same way. On run top-37 the lanes' registers come 12.5 ps (slow)
+and 3.0 ps (fast) ahead of the top's, and the largest errors of the
+``scan_out`` pins are +0.022 ns in setup and +0.013 ns in hold at the
+slow corner, and +0.005 and +0.006 ns at the fast corner.
 
 7 Flow defaults for the next SG13G2 block
 =========================================
@@ -378,14 +393,12 @@ each entry, because synthesis reads them through the platform copy.
 =====================================
 
 Both levels give SIGNOFF PASS (release bars included, the
-locked limits compared) on runs lane-12 and top-36: the top with its four
-lane copies, DRC and LVS clean, setup +0.043 ns and hold +0.092 ns, static
-IR drop 0.123% of the top's share and 0.065% of the lane's, and flat
-timing over every lane copy clean in every mode and corner (func slow
-setup +0.043 ns, fast hold +0.056 ns). The items below are open.
+locked limits compared) on runs lane-12 and top-37: the top with its four
+lane copies, DRC and LVS clean, setup +0.007 ns and hold +0.093 ns, static
+IR drop 0.123% of the top's share and 0.065% of the lane's, flat timing
+over every lane copy clean in every mode and corner (func slow setup
++0.007 ns, fast hold +0.056 ns), and the lane view within 0.05 ns of flat
+timing at every lane pin (section 6.1). The items below are open.
 
-* The lane view's error on all 32 lane ``scan_out`` pins, 0.069 to
-  0.121 ns optimistic in setup at the slow corner on run top-36
-  (section 6.1).
 * The global-route window of the stage margins, as section 7 says.
 * The views' open points of section 6.

@@ -628,7 +628,13 @@ that the mean slow-corner arrival at each region's registers, and at the
 lanes' registers (lane clock pin plus the insertion delay of the lane's
 timing view), is the same within one buffer step (about 0.1 ns). One tree
 over the whole die put branch points inside the lanes and gave 3 ns of
-spread. The AHB clock ``hclk`` runs
+spread. The port budgets count from the mean arrival at the registers,
+which sign-off takes over the top's own registers and a flat reading over
+the lanes' registers as well. On the routed top, the ECO therefore sizes a
+buffer at the root of each lane branch, so that the mean arrival at its
+lanes' registers (lane clock pin plus the lanes' mean register latency at
+the pin's slew) meets the top's mean at the slow corner with sign-off's
+parasitics. The AHB clock ``hclk`` runs
 at 100 MHz, asynchronous to ``clk``, and enters on the south edge. Both
 modes are timed at the slow corner (1.08 V, 125 C) and at the fast corner,
 with 5% OCV, 0.29 ns setup uncertainty and 50 ps hold uncertainty. In shift

@@ -151,6 +151,9 @@ top-35   c4c6407  top      signed off   +0.007    0         +0.035   n/a       0
 top-36   c535971  top      ECO 1 s-o    +0.043    0         +0.092   n/a       0        n/a
 top-36   c535971  top      ECO 2 s-o    +0.043    0         +0.092   n/a       0        n/a
 top-36   c535971  top      signed off   +0.043    0         +0.092   n/a       0        1,120,423
+top-37   d2d8f81  top      ECO 1 s-o    +0.007    0         +0.093   n/a       0        n/a
+top-37   d2d8f81  top      ECO 2 s-o    +0.007    0         +0.093   n/a       0        n/a
+top-37   d2d8f81  top      signed off   +0.007    0         +0.093   n/a       0        1,120,460
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 The probes below ran on copies of run top-33's databases ahead of the
@@ -208,6 +211,9 @@ Records:
 * top_36_flat_hold.rst: run top-36, the ECO's hold margin raised by the
   gap between flat timing's and sign-off's port reference; both levels
   signed off and flat timing clean
+* top_37_lane_clock.rst: run top-37, the lanes' registers balanced to
+  the top's mean clock arrival by the ECO, which closes the view error on
+  the lane scan outputs; both levels give SIGNOFF PASS
 * release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
   top-reset-1, the capacitance pin that the ECO did not see, the lane
   view's optimism and its causes, and a balanced reset tree that was not

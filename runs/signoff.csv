@@ -6,19 +6,19 @@ sampler,bench_pixels_per_cycle,0.753
 sampler,bench_slow_address_pixels_per_cycle,0.069
 sampler,bench_spin30_pixels_per_cycle,0.487
 sampler,bench_straddle_pixels_per_cycle,0.462
-sampler,cell_area_um2,1.12042e+06
+sampler,cell_area_um2,1.12046e+06
 sampler,core_area_um2,1.88856e+07
 sampler,die_area_um2,1.921e+07
 sampler,excepted_endpoints,19254
 sampler,exceptions,10
-sampler,hold_slack_ns,0.092121
+sampler,hold_slack_ns,0.093009
 sampler,max_delays_ns,59.62
 sampler,period_ns,9.62
-sampler,power_mw,194.104
-sampler,setup_slack_ns,0.042907
+sampler,power_mw,194.111
+sampler,setup_slack_ns,0.006988
 sampler,synth_cells,47432
 sampler,timed_endpoints,47065
-sampler,wire_length_um,1.09586e+07
+sampler,wire_length_um,1.09593e+07
 sampler_lane,bench_cycles,7073
 sampler_lane,bench_max_latency,18
 sampler_lane,cell_area_um2,670606

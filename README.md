@@ -9,7 +9,7 @@ block-matching motion estimator on decimated luma produces the vectors. The
 top level `sampler` places one hardened partition, `sampler_lane`, four
 times, and holds 17 SRAM macros.
 
-![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-36, ECO round 2)](runs/top_36_routed.png)
+![Routed top by unit: four lanes in the north-east, the PLL keep-out in the south-west, two SRAM rows in the south (run top-37, ECO round 1)](runs/top_37_routed.png)
 
 ![Routed lane by unit, two 1024x64 banks along its north edge with their pins facing the logic (run lane-10)](runs/lane_10_routed.png)
 
@@ -20,40 +20,41 @@ doc/verification.rst and the review table in doc/design_review.rst.
 
 ## Status
 
-**The design is not signed off**, because two of its own checks fail:
-the global-route window of the stage margins and the lane timing view's
-error, both in the pending list. Both levels give SIGNOFF PASS on runs
-lane-12 and top-36, one `make signoff` whose last invocation ran at commit
-c535971. `sampler_lane` gives SIGNOFF PASS with 29 checks and `sampler`,
-with the lane placed four times, SIGNOFF PASS with 30 checks.
+**The design is not signed off**, because one of its own checks fails:
+the global-route window of the stage margins, in the pending list. Both
+levels give SIGNOFF PASS on runs lane-12 and top-37, one `make signoff`
+whose last invocation ran at commit d2d8f81. `sampler_lane` gives SIGNOFF
+PASS with 29 checks and `sampler`, with the lane placed four times,
+SIGNOFF PASS with 30 checks.
 `signoff run --release` on the same databases, the locked limits
 compared, passes both (lane 30 checks, top 31).
 
-Figures below come from runs lane-12 and top-36 unless the row names
+Figures below come from runs lane-12 and top-37 unless the row names
 another run. Run lane-12 has the figures of run lane-11 to the last digit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 with the release bars and the lock compared) | lane-12 |
-| Top sign-off, lane placed four times | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with the release bars and the lock compared); DRC and LVS clean | top-36 |
-| Core clock, OCV, slow corner | 9.62 ns | top setup +0.043 ns, hold +0.092 ns (fast); lane +0.392 ns, +0.053 ns | top-36, lane-12 |
-| Scan enable, shift mode | 20 ns budget in the 40 ns period, hold against an input delay of zero | lane +13.72 ns; top +5.51 ns at `u_lane2/scan_en`; at the 116 `hclk` scan flip-flops setup +7.22 ns (slow) and hold +1.76 ns (fast) | lane-11, top-36 |
-| Flat timing, four lane copies | clean in every mode and corner | clean (func slow setup +0.043 ns, fast hold +0.056 ns) | top-36 |
-| Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.376 ns (func, slow), 117.9 ps | top-36 |
-| Static IR drop share | 1.5% top, 1.5% lane | 0.123% top, 0.065% lane | top-36, lane-12 |
-| Power, simulated workload | | 194.1 mW, lane 36.25 mW | top-36, lane-12 |
+| Top sign-off, lane placed four times | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 with the release bars and the lock compared); DRC and LVS clean | top-37 |
+| Core clock, OCV, slow corner | 9.62 ns | top setup +0.007 ns, hold +0.093 ns (fast); lane +0.392 ns, +0.053 ns | top-37, lane-12 |
+| Scan enable, shift mode | 20 ns budget in the 40 ns period, hold against an input delay of zero | lane +13.72 ns; top +5.63 ns at `u_lane2/scan_en`; at the 116 `hclk` scan flip-flops setup +7.22 ns (slow) and hold +1.76 ns (fast) | lane-11, top-37 |
+| Flat timing, four lane copies | clean in every mode and corner | clean (func slow setup +0.007 ns, fast hold +0.056 ns) | top-37 |
+| Lane timing view against flat timing | optimistic by 0.05 ns at most at every lane pin | +0.022 ns at most (`scan_out`, slow setup) | top-37 |
+| Port skew, clock pin slew (typical) | 0.5 ns, 150 ps | 0.374 ns (func, slow), 118.0 ps | top-37 |
+| Static IR drop share | 1.5% top, 1.5% lane | 0.123% top, 0.065% lane | top-37, lane-12 |
+| Power, simulated workload | | 194.1 mW, lane 36.25 mW | top-37, lane-12 |
 | Throughput, rotating and zooming sequence | at least 0.7 pixels per cycle | 0.753 | top bench |
 | Lane latency, no conflicts | at most 18 cycles | 18 | lane bench |
 | Lane utilisation | 52% | 51.8% | lane-10 |
-| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-36 |
+| Die | 1.6:1, keep-out 20% x 30% | 5,544 x 3,465 um, keep-out 1,108.8 x 1,039.5 um | top-37 |
 | Size, lane | requirements about 16,000 cells; planned 32,000 logic cells | 27,142 logic cells as the size check counts them (buffers and ties aside), 34,249 synthesized, 39,806 placed | lane-10 |
-| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 37,941 logic cells as the size check counts them, 47,432 synthesized, 67,430 placed outside the lanes | top-36 |
-| Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted; bad input (cut chain) caught | top-36, lane-12 |
+| Size, top's own logic | requirements about 14,000 cells; planned 28,000 logic cells | 37,941 logic cells as the size check counts them, 47,432 synthesized, 67,433 placed outside the lanes | top-37 |
+| Scan chains | at most 800 flops | 8 lane chains, 44 top chains, all shifted; bad input (cut chain) caught | top-37, lane-12 |
 | Mutants (lane, top) | 26 of 30, 14 of 20 | 29/30, 18/20 (top 93.3% overall) | sign-off |
 | Coverage, lines and branches | 90% | lane 100% and 100%, top 99.3% and 99.1% | sign-off |
 | Pre-route unit R and C | within 5% of OpenRCX | lane within 1.9%, top within 2.2% (TopMetal1 C +2.2%) | lane-10, top-33 |
-| Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-12, top-36 |
-| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 16 setup, no hold | lane-12, top-36 |
+| Stage margins | no endpoint that meets its margin fails at sign-off | held at placement, clock tree and global route at both levels | lane-12, top-37 |
+| Global-route slack, 200 worst | within 0.3 ns of sign-off | lane 91 outside; top 15 setup, no hold | lane-12, top-37 |
 
 ## Closed and open
 
@@ -61,8 +62,11 @@ Closed: sign-off of both levels with the register crossing's reset
 handling (design review RR-9 to RR-11), `hreadyout` reset by the
 `hresetn` pin and `scan_en` timed at the `hclk` chain in shift mode for
 setup and hold; flat timing over the four lane copies in every mode and
-corner; the floorplan, four-state reset, scan shift, RC compare and
-hand-off view checks (32 checks) and their bad inputs. Earlier layouts
+corner; the lane timing view within 0.05 ns of flat timing at every lane
+pin (`make view-error`), with the lanes' registers balanced to the top's
+mean clock arrival by the ECO; the floorplan, four-state reset, scan
+shift, RC compare and hand-off view checks (32 checks) and their bad
+inputs. Earlier layouts
 (runs top-31 and top-34) were signed off on the RTL before the crossing
 mend and carry its faults.
 
@@ -77,14 +81,8 @@ figure and run:
   does not verify it. The bench watches `hreadyout` and `hresp` while
   `hresetn` is low.
 - The crossing's reset handling is simulated, not proved.
-- `view_error_outputs`: the own check of the lane view's error fails:
-  all 32 lane `scan_out` pins are optimistic in setup at the slow corner by
-  0.069 to 0.121 ns, over its 0.05 ns. Every input group is pessimistic.
-  The cause is not found. The view's output tables serve setup and hold
-  alike, so the inputs' derate correction cannot be applied to them as it
-  stands.
 - `stage_margins`: the global-route window, after a third attempt at its
-  cause. The lane has 91 and the top 16 setup endpoints outside. At the
+  cause. The lane has 91 and the top 15 setup endpoints outside. At the
   lane the estimate's wires from each pin to its gcell centre add 22% of
   net capacitance (runs/lane_gr_window.rst); at the top the ECO's clock
   and upsizing steps, the clock trunk's estimated latency and global-route
@@ -115,8 +113,8 @@ It runs the sign-off tool's function checks (lock, design, bench, coverage,
 mutants) at both levels, the lane flow through placement with its own
 checks, the early constraint runs of both levels, and the four-state reset
 check. It last passed through .ci/run, with an empty HOME, on a fresh clone
-of commit ae4c963 (1,842 s on 3 cores); later commits change documents
-only.
+of commit d2d8f81 (1,925 s on 3 cores); later commits change documents
+and run records only.
 `make signoff` took under 3 hours on 15 cores for release 1.0 (stage times
 in runs/top_31_clean.rst) and about 4 hours for run top-33, whose top
 global route alone took 69 minutes (runs/top_33_clean.rst) while other
