@@ -8,7 +8,7 @@ TOP_BACKEND = flow/sampler/backend_settings.tcl flow/kit/margins.tcl flow/sample
               flow/sampler/clock_trunk.tcl flow/sampler/clock_fanout.tcl
 
 # Scripts that one stage alone sources
-TOP_EXTRA_5_1_grt = flow/sampler/upsize.tcl flow/sampler/detour.tcl
+TOP_EXTRA_5_1_grt = flow/sampler/upsize.tcl flow/sampler/detour.tcl flow/common/macro_diodes.tcl
 
 # stage, previous stage, script
 define top_backend_stage

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl    Top lane diodes, global route and timing repair
+# global_route.tcl    Top diodes, global route and timing repair
 # ----------------------------------------------------------------------------
 
 source flow/common/load.tcl
@@ -47,7 +47,7 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # ============================================================================
-# Diodes at the lane edge
+# Diodes at the lane edges and SRAM pins
 # ============================================================================
 
 # The lane abstract states the gate area behind each lane input and the
@@ -104,6 +104,9 @@ foreach lane [$block getInsts] {
   }
 }
 puts "global_route: $diodes diodes at the lane edges"
+
+source flow/common/macro_diodes.tcl
+add_macro_diodes $antenna_cell $antenna_pin
 
 global_connect
 detailed_placement -max_displacement $legalize_distance

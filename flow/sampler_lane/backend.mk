@@ -6,10 +6,13 @@
 
 LANE_BACKEND = flow/sampler_lane/backend_settings.tcl flow/sampler_lane/report.tcl
 
+# Scripts that one stage alone sources
+LANE_EXTRA_5_1_grt = flow/common/macro_diodes.tcl
+
 # stage, previous stage, script
 define lane_backend_stage
 $(LANE)/$(1).sum: $(LANE)/$(2).sum FORCE
-	$$(call stamp,flow/sampler_lane/$(3).tcl $(LANE_COMMON) $(LANE_BACKEND) $(LANE)/$(2).sum)
+	$$(call stamp,flow/sampler_lane/$(3).tcl $(LANE_COMMON) $(LANE_BACKEND) $$(LANE_EXTRA_$(1)) $(LANE)/$(2).sum)
 
 $(LANE)/$(1).odb: $(LANE)/$(1).sum | $(LANE)/$(2).odb
 	@mkdir -p $(LANE)/logs

@@ -35,6 +35,7 @@ set eco_hold_margin      0.03
 # ============================================================================
 
 set antenna_cell         sg13g2_antennanp
+set antenna_pin          A
 set antenna_iterations   5
 set antenna_margin       10
 set route_end_iteration  64

@@ -19,6 +19,16 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # ============================================================================
+# Diodes at the SRAM pins
+# ============================================================================
+
+source flow/common/macro_diodes.tcl
+add_macro_diodes $antenna_cell $antenna_pin
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
 # First route
 # ============================================================================
 
