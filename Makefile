@@ -11,6 +11,7 @@ NUM_CORES    ?= 6
 TOP_THREADS  ?= 8
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
 
 export TMPDIR       := /tmp
 export PROJECT PLATFORM_DIR NUM_CORES
@@ -216,7 +217,7 @@ signoff-function:
 	signoff run signoff/sampler.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/function_top
 
-test: signoff-function ci-flow early xcheck xcheck-bad
+test: signoff-function ci-flow early xcheck xcheck-bad antenna-gds-bad
 
 # ============================================================================
 # Lane picture
@@ -237,6 +238,7 @@ lane-picture: $(LANE)/sampler_lane_place.png
 -include flow/sampler/backend.mk
 -include flow/views.mk
 -include flow/pictures.mk
+include flow/antenna.mk
 
 # ============================================================================
 # Full rebuild and sign-off
@@ -289,7 +291,7 @@ endef
 OWN_CHECKS = check-floorplan check-floorplan-bad top-check-floorplan xcheck xcheck-bad \
              scan-shift scan-shift-bad rc-compare rc-compare-bad stage-margins-lane stage-margins-top \
              stage-margins-bad flat-timing flat-timing-bad view-error view-error-bad views views-check \
-             views-check-bad scan-enable-report pictures
+             views-check-bad scan-enable-report antenna-gds-lane antenna-gds-top antenna-gds-bad pictures
 
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-gds lane-views
