@@ -207,14 +207,15 @@ scan-shift-bad: $(LANE)/3_3_place.odb
 # ============================================================================
 #
 # test is the command that CI runs: the sign-off tool's function checks
-# (lock, design, bench, coverage, mutants) at both levels, the lane flow through
-# placement with its own checks, the early constraint runs of both levels
-# and the four-state check.
+# (lock, design, bench, coverage, mutants, and the top's planted faults) at
+# both levels, the lane flow through placement with its own checks, the
+# early constraint runs of both levels, the four-state check and the strict
+# antenna check's test layouts.
 
 signoff-function:
 	signoff run signoff/sampler_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/function_lane
-	signoff run signoff/sampler.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	signoff run signoff/sampler.toml --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/function_top
 
 test: signoff-function ci-flow early xcheck xcheck-bad antenna-gds-bad

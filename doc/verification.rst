@@ -24,7 +24,9 @@ core_reset       ``rst_n`` alone in mid-traffic, restart at a field (DR-9),
                  the release, ``rst_n`` between the first reference
                  beat and the first luma beat, with both streams restarted
                  at a matching pair of fields and every vector read back
-                 (SR-2), then both resets and the mixed_tiles case in test
+                 (SR-2), ``rst_n`` while a whole luma block waits for its
+                 reference band, with the field rerun and every vector read
+                 back, then both resets and the mixed_tiles case in test
                  mode
 ahb_reset        ``hresetn`` alone in mid-traffic and during a transfer, and
                  a write and a read whose address phase ends at the first
@@ -47,7 +49,9 @@ motion           estimator on 270-line reference fields (DR-6, DR-14), then
                  moved by their base vectors and one tile naming the buffer
                  under write (SR-1)
 slow_address     tiles always valid against a slow address stream (DR-7)
-mixed_tiles      tiles of very different sizes back to back (DR-12)
+mixed_tiles      tiles of very different sizes back to back (DR-12), then
+                 the mixed_vectors case, in which each one-pixel tile with
+                 estimated vectors is followed at once by a large tile
 straddle         pairs across block boundaries and zoom 0.5 (DR-13), lone
                  pixels on both sides of a block edge (SR-5), and 90 degrees
                  at zoom 0.8, where no address pairs (SR-6)
@@ -212,3 +216,33 @@ with the RTL of that time both runs failed. The register slave now waits
 eight ``hclk`` edges before it answers ERROR, long enough for a release of
 ``rst_n`` by the end of the address phase to reach its view of the core's
 reset state, and both runs pass.
+
+4 One-line RTL faults
+=====================
+
+Two one-line faults passed every top run until the steps below were added.
+Each is a patch in tests/faults/, listed as a planted fault in the top's
+sign-off configuration with the run that must fail on it, and the sign-off
+tool's faults check plants it in a copy of the project. With the bench
+before these steps both faults pass their runs and the check fails.
+
+With the dispatcher's last footprint beat waiting for either vector entry
+instead of both (sampler_dispatcher_load.sv), a tile of a few beats sends
+its last beat right after the low entry, 14 cycles after its header. Two of
+its eight vector reads are then still in flight and the last has not been
+granted, so its high entry is never sent. The next tile's header, taken in
+the following cycle, restarts the read and response counts, and the two late
+responses fill that tile's first table row, which moves its vector rows by
+one. No earlier case had a short tile with estimated
+vectors, because the short tiles of mixed_tiles use zero vectors and fetch
+none. In the mixed_vectors case the first large tile mismatches from its
+first pixel, and 788 pixels differ.
+
+With the asynchronous reset of the estimator's ``block_loaded`` removed
+(sampler_motion_estimator.sv), a block taken before ``rst_n`` is searched
+again as block (0, 0) after the release, and every later block is scored
+one position late. The core_reset run now asserts ``rst_n`` with the
+reference stream held, once the 16 beats of block (0, 0) and three more
+have been taken, and reruns the field. With the fault the run reports 2,009
+mismatches in pixels, FALLBACK and vectors, and FALLBACK reads 1,262
+instead of 18.

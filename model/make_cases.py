@@ -12,8 +12,8 @@ from estimator import encode, estimate_field, luma_beats, reference_beats
 from lane import (LOAD_BEAT, LOAD_HEADER, RELEASE, SINGLE, Lane, chroma_of, field_positions,
                   inside_picture, key_of, luma_of, signed)
 from picture import FIELD_LINES, WORDS, Picture
-from producer import (Tile, Warp, base_vector, best_shape, header_fits, make_header, plan_tile,
-                      requests_of)
+from producer import (Tile, Warp, base_vector, best_shape, footprint_beats, header_fits, make_header,
+                      plan_tile, requests_of)
 from sampler import BLOCK_COLUMNS, BLOCK_ROWS, VectorStore, apply_margin, dispatch_tile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -516,6 +516,37 @@ def vectors(picture):
     return check("vectors", case.counts, black=False, fallback=False)
 
 
+def mixed_vectors(picture):
+    columns = 12
+    case = TopCase("mixed_vectors", picture)
+    case.set(COLUMNS_OFFSET, columns)
+    reference = texture(71, 270, 8 * columns)
+    current = moved(reference, [(1, 0), (-1, 1), (0, -1), (1, 1), (-1, 0), (0, 0)], 2)
+    case.field(current, reference, columns)
+    vectors = case.store.reader(0)
+
+    def plan(angle, parity, source, width, height, margin=2):
+        warp = local_warp(angle, 1.0, parity, source)
+        return plan_tile(warp, 0, 0, width, height, margin, vector_buffer=0, vectors=vectors)
+
+    # A one-pixel tile sends its few beats well before its vector fetch
+    # ends, and the tile after it is fetched at once
+    sources = [((30.4, 70.3), (20.6, 90.2)), ((150.2, 300.7), (100.3, 330.6)),
+               ((60.7, 610.2), (40.2, 640.5)), ((170.5, 900.4), (120.7, 930.1))]
+    tiles = []
+    for number, (single, following) in enumerate(sources):
+        parity = number % 2
+        tiles.append(plan(0, parity, single, 1, 1, margin=0))
+        tiles.append(plan(10 * parity - 5, parity, following, 24, 12))
+    case.group(tiles, grouped=True)
+    case.expected_vectors(columns)
+    case.write()
+    beats = [footprint_beats(tile.header) for tile in tiles]
+    print(f"{'  short first':16s} footprint beats {beats}")
+    return check("mixed_vectors", case.counts, black=False) and all(
+        beats[number] <= 8 for number in range(0, len(tiles), 2))
+
+
 def phase(picture):
     columns = 12
     case = TopCase("phase", picture)
@@ -726,6 +757,7 @@ def main():
         motion(),
         phase(picture),
         vectors(picture),
+        mixed_vectors(picture),
         pan(),
     ]
     if not all(results):

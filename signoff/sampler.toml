@@ -144,6 +144,18 @@ stage  = "layout"
 reason = "scan flops replace plain ones after the floorplan, and chains are stitched by location after global placement"
 
 # ============================================================================
+# Planted faults
+# ============================================================================
+
+[[fault]]
+patch = "tests/faults/dispatcher_last_beat.patch"
+fails = "bench:run/test=mixed_tiles"
+
+[[fault]]
+patch = "tests/faults/estimator_block_reset.patch"
+fails = "bench:run/test=core_reset"
+
+# ============================================================================
 # Decks
 # ============================================================================
 

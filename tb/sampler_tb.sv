@@ -392,6 +392,7 @@ module sampler_tb;
   // Holding the producers restarts them at their first entries.
   bit stream_hold;
   bit luma_hold;
+  bit ref_hold;
   int group_allowed;
   int tile_gap_percent;
   int address_gap_percent;
@@ -414,7 +415,7 @@ module sampler_tb;
   assign tile_tvalid = tile_offer && !stream_hold;
   assign addr_valid  = address_offer && !stream_hold;
   assign luma_tvalid = luma_offer && !stream_hold && !luma_hold;
-  assign ref_tvalid  = ref_offer && !stream_hold;
+  assign ref_tvalid  = ref_offer && !stream_hold && !ref_hold;
 
   function automatic bit chance(input int percent);
     return int'($urandom_range(99, 0)) < percent;
@@ -1081,7 +1082,8 @@ module sampler_tb;
     ready_mode = 1;
     run_streams(1 << 30);
     check_all_pixels_seen();
-    print_rate(figure);
+    if (figure != "")
+      print_rate(figure);
     check_pixels_register("after the case");
     check_fallback_register("after the case");
   endtask
@@ -1183,7 +1185,31 @@ module sampler_tb;
     luma_hold = 1'b0;
     wait_clk(20);
 
-    // Both streams restart at luma field 1 and its reference field
+    restart_field("after the restart");
+
+    // rst_n while a whole luma block waits for the held reference band
+    stream_hold = 1'b1;
+    wait_clk(2);
+    apply_settings();
+    clear_counters();
+    ref_hold = 1'b1;
+    start_streams(0);
+    wait (luma_next >= 16);
+    wait_clk(8);
+    #1.3;
+    if (ref_next != 0)
+      fail("a reference beat was taken before the reset");
+    $display("[%0t] rst_n asserted after luma beat %0d, reference beat %0d", $time, luma_next, ref_next);
+    assert_core_reset();
+    ref_hold = 1'b0;
+    wait_clk(20);
+    restart_field("after a reset with a luma block waiting");
+
+    test_mode_resets();
+  endtask
+
+  // Both streams restart at luma field 1 and its reference field
+  task automatic restart_field(input string what);
     @(posedge clk);
     #0.5;
     rst_n = 1'b1;
@@ -1194,11 +1220,9 @@ module sampler_tb;
     check_all_pixels_seen();
     poll_fields();
     if (fields_done != luma_fields)
-      fail($sformatf("FIELD_COUNT reads %0d after the restart, %0d fields sent", fields_done, luma_fields));
-    check_fallback_register("after the restart");
-    check_vectors("after the restart");
-
-    test_mode_resets();
+      fail($sformatf("FIELD_COUNT reads %0d %s, %0d fields sent", fields_done, what, luma_fields));
+    check_fallback_register(what);
+    check_vectors(what);
   endtask
 
   // Counts the clk edges from a release of rst_n, just after an edge, to the
@@ -2735,6 +2759,7 @@ module sampler_tb;
     address_space_max = 0;
     luma_gap_percent = 0;
     luma_hold = 1'b0;
+    ref_hold = 1'b0;
     ready_mode = 0;
     pixel_freeze = 1'b0;
     ahb_transfers = 0;
@@ -2774,6 +2799,7 @@ module sampler_tb;
       "mixed_tiles": begin
         cycle_limit = 300_000;
         test_workload("mixed_tiles", "mixed_tiles_pixels_per_cycle");
+        test_workload("mixed_vectors", "");
       end
       "straddle": begin
         cycle_limit = 600_000;
