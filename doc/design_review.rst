@@ -492,3 +492,28 @@ severity, the fix and the run or check that covers it.
        the tester's ``hclk`` in phase with ``clk`` (sampler integration
        notes, section 2).
      - Top sign-off, shift mode.
+   * - RR-12
+     - The GDS of commit 1d74bca, measured with a copy of the kit's
+       antenna deck that counts a diode only from the metal that joins it,
+       had a net into an SRAM input (``A_ADDR[7]`` of
+       ``u_motion.u_band.g_macro[2]``) at a cumulative Metal4 ratio of 223
+       against 200. check_antennas and sign-off see the SRAM input as its
+       LEF gate area alone, and the kit's deck counts a driver that only a
+       higher metal joins.
+     - moderate
+     - A diode beside every SRAM input that a logic cell drives, at both
+       levels, before the first route (sampler integration notes, section
+       7.5).
+     - ``make antenna-gds-lane antenna-gds-top`` on runs lane-13 and
+       top-38, ``make antenna-gds-bad``.
+   * - RR-13
+     - Two one-line faults passed every top run: the dispatcher's last
+       footprint beat waiting for either vector entry instead of both, and
+       the estimator's ``block_loaded`` left without its reset. No case had
+       a short tile with estimated vectors, and no core reset fell while a
+       luma block waited for its band.
+     - moderate
+     - Top bench mixed_tiles plays the mixed_vectors case, and core_reset
+       asserts ``rst_n`` with a block loaded (verification notes,
+       section 4).
+     - Planted faults of the top's sign-off configuration, faults check.

@@ -213,10 +213,14 @@ the root of each lane branch to close that lead, from the lanes' mean
 register latency at their clock pin's slew, which ``make lane-views``
 writes beside the lane's timing views (sampler_lane_slow_latency.txt and
 sampler_lane_fast_latency.txt). A top that places the lane must balance
-it the same way. On run top-37 the lanes' registers come 12.5 ps (slow)
+it the same way. On run top-37 the lanes' registers came 12.5 ps (slow)
 and 3.0 ps (fast) ahead of the top's, and the largest errors of the
-``scan_out`` pins are +0.022 ns in setup and +0.013 ns in hold at the
-slow corner, and +0.005 and +0.006 ns at the fast corner.
+``scan_out`` pins were +0.022 ns in setup and +0.013 ns in hold at the
+slow corner. On run top-38 no buffer of the list brought a branch within
+its 0.02 ns: the north lanes' registers stand 0.140 ns (slow) ahead of the
+top's mean and the south lanes' 0.071 ns after it. Four ``scan_out`` pins
+of ``u_lane2`` then exceed the limit in setup at the slow corner, by up
+to 0.003 ns (+0.053 ns), which is open.
 
 7 Flow defaults for the next SG13G2 block
 =========================================
@@ -368,7 +372,40 @@ test, which takes any capacitance slack under 1 fF for zero, so a pin
 (``place41788/X`` on run top-33). A driver that is its family's strongest
 cell gets a repeater only where its pin is over the limit.
 
-7.5 Overriding a default
+7.5 Antennas
+------------
+
+The kit's SRAM LEFs give each input its gate area and only part of the
+wire inside the macro, and OpenROAD's abstract of the lane gives no antenna
+figures at all. check_antennas and sign-off therefore judge a net into a
+macro without the macro's own metal and gates, which on the GDS take up to
+41% of the ratio limit. The global route stage of each level places an
+sg13g2_antennanp beside every SRAM input that a logic cell drives
+(flow/common/macro_diodes.tcl), before the first route, so that the diode
+joins the net on the lowest metal. Inputs held by a tie cell get none,
+because the tie stands beside its pin. The top also places a diode beside
+each lane input and beside each top gate that a lane output drives
+(section 6). The table gives the diodes of run top-38 and its lanes.
+
+=============================  ==========  ==========
+Diodes                         Lane        Top
+=============================  ==========  ==========
+Beside SRAM inputs             148         949
+Tied SRAM inputs, no diode     424         1,607
+At the lane edges                          1,272
+=============================  ==========  ==========
+
+``make antenna-gds-lane`` and ``make antenna-gds-top`` run the kit's
+antenna deck on the GDS that each level's sign-off reads, macros included,
+in a copy written at run time (scripts/antenna_gds.py, flow/antenna.mk).
+The kit's deck takes any diffusion on a net as protection on every layer,
+a driver joined only through a higher metal included. The copy counts a
+diode only on the layers at and above the metal that joins it. A
+cumulative ratio up to 10% over its rule's limit (220 against 200 on the
+metal rules) stands and is listed, and any other item fails the check.
+``make antenna-gds-bad`` runs it on generated test layouts.
+
+7.6 Overriding a default
 ------------------------
 
 A block keeps its own values in its settings files and reads the kit's
@@ -392,13 +429,16 @@ each entry, because synthesis reads them through the platform copy.
 8 What is signed off and what is open
 =====================================
 
-Both levels give SIGNOFF PASS (release bars included, the
-locked limits compared) on runs lane-12 and top-37: the top with its four
-lane copies, DRC and LVS clean, setup +0.007 ns and hold +0.093 ns, static
-IR drop 0.123% of the top's share and 0.065% of the lane's, flat timing
-over every lane copy clean in every mode and corner (func slow setup
-+0.007 ns, fast hold +0.056 ns), and the lane view within 0.05 ns of flat
-timing at every lane pin (section 6.1). The items below are open.
+Both levels give SIGNOFF PASS (release bars included, the locked limits
+compared) on runs lane-13 and top-38: the top with its
+four lane copies, DRC and LVS clean, setup +0.151 ns and hold +0.025 ns,
+static IR drop 0.121% of the top's share and 0.065% of the lane's, and
+flat timing over every lane copy clean in every mode and corner (func slow
+setup +0.151 ns, fast hold +0.010 ns). The strict antenna check of
+section 7.5 finds no net above its margin at either level. The items
+below are open.
 
+* The lane view exceeds flat timing by up to 0.053 ns at four ``scan_out``
+  pins of ``u_lane2`` (section 6.1).
 * The global-route window of the stage margins, as section 7 says.
 * The views' open points of section 6.

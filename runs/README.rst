@@ -40,9 +40,8 @@ ECO rows (runs/top_25_eco.rst) ran the ECO stage of the commit named, and
 run top-26 the global route stage that takes out wire buffer detours, on
 run top-25's clock tree; run top-27 ran the clock tree stage of its commit
 on run top-25's placement. signoff.csv
-holds the figures of the last recorded whole sign-off run of each level;
-the top's comes from the recorded whole run on run top-19's third ECO
-round (runs/top_19_eco.rst, section 8).
+holds the figures of the last recorded whole sign-off run of each level,
+runs lane-13 and top-38.
 
 Run top-32's shift row is sign-off's shift mode with ``scan_en`` timed
 (the constraints of commit 7d8c4fe) on its 6_final, and run top-33's ECO
@@ -64,6 +63,7 @@ lane-09  b6af689  lane     routed s-o   +0.392    0         +0.053   0         n
 lane-10  c4d769e  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-11  9fff052  lane     signed off   +0.392    0         +0.053   0         0        670,606
 lane-12  329d96d  lane     signed off   +0.392    0         +0.053   0         0        670,606
+lane-13  b2cf444  lane     signed off   +0.351    0         +0.066   0         0        671,390
 top-01   ac7aff7  top      placed       -0.278    -0.412    -0.87    n/a       n/a      886,000
 top-02   2f4a9db  top      placed       -1.912    -16.375   -0.466   n/a       n/a      895,025
 top-03   7bd1244  top      placed       -0.001    -0.001    -0.571   n/a       n/a      912,520
@@ -154,6 +154,11 @@ top-36   c535971  top      signed off   +0.043    0         +0.092   n/a       0
 top-37   d2d8f81  top      ECO 1 s-o    +0.007    0         +0.093   n/a       0        n/a
 top-37   d2d8f81  top      ECO 2 s-o    +0.007    0         +0.093   n/a       0        n/a
 top-37   d2d8f81  top      signed off   +0.007    0         +0.093   n/a       0        1,120,460
+top-38   b2cf444  top      global       -2.413    -12.117   +0.002   n/a       n/a      n/a
+top-38   7982d11  top      ECO 0 s-o    -1.984    -10.51    -0.005   n/a       0        n/a
+top-38   7982d11  top      ECO 1 s-o    -0.060    -0.115    +0.022   n/a       0        n/a
+top-38   7982d11  top      ECO 2 s-o    +0.151    0         +0.025   n/a       0        n/a
+top-38   7982d11  top      signed off   +0.151    0         +0.025   n/a       0        1,128,188
 =======  =======  =======  ===========  ========  ========  =======  ========  =======  ==========
 
 The probes below ran on copies of run top-33's databases ahead of the
@@ -214,6 +219,10 @@ Records:
 * top_37_lane_clock.rst: run top-37, the lanes' registers balanced to
   the top's mean clock arrival by the ECO, which closes the view error on
   the lane scan outputs; both levels give SIGNOFF PASS
+* top_38_antenna.rst: runs lane-13 and top-38, diodes beside the SRAM
+  inputs, the strict antenna check on each level's GDS and the two
+  planted faults, rebuilt from an empty build folder; both levels give
+  SIGNOFF PASS, the lane view error and the global-route window fail
 * release_11_fixes.rst: runs top-eco-1, top-eco-2, lane-view-1 and
   top-reset-1, the capacitance pin that the ECO did not see, the lane
   view's optimism and its causes, and a balanced reset tree that was not
