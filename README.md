@@ -21,7 +21,7 @@ doc/verification.rst and the review table in doc/design_review.rst.
 ## Status
 
 **The design is not signed off**, because two of its own checks fail: the
-lane view error (``make view-error``, optimistic by up to 0.053 ns against
+lane view error (`make view-error`, optimistic by up to 0.053 ns against
 0.05 ns at four `scan_out` pins of `u_lane2`) and the global-route window
 of the stage margins, both in the pending list. Both levels give SIGNOFF
 PASS on runs lane-13 and top-38, one `make signoff` in an empty build
